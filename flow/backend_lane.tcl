@@ -40,6 +40,7 @@ set grt_setup_margin 0.15
 set grt_repair_rounds 3
 # Detailed routing starts only above this register setup slack at global route
 # Now that the estimates are fitted to extraction, the ECO after routing is left only the last few paths.
+set stage_setup_floors {grt -0.5 final -0.1}
 set route_setup_floor -0.10
 
 # Views

@@ -34,6 +34,7 @@ set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.2 Metal5 0.1 TopMetal1 0.1}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set stage_setup_floors {grt -0.5 final -0.1}
 set route_setup_floor -0.15
 set grt_full_reroute 1
 

@@ -39,3 +39,6 @@ report_checks -corner slow -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_stage final
+
+# Stop ahead of the views and sign-off if the layout is already lost
+check_stage_floor final

@@ -138,6 +138,47 @@ foreach row [$block getRows] {
   }
 }
 
+# Give the north strip rows from one row above the lanes, and none past the outer lanes' outer edges
+# With the lanes' 10 um halo the strip kept two rows over them, and the 144 port buffers and diodes at lane 3's
+# north pins filled both end to end. In a rebuild of release 1.0 they spilled into the die's north-east corner, a
+# port net of lane 3 was routed 2.5 mm round the lane, and the drop there went over its share. Nothing is now
+# placed in the strip's corners, the grid's weakest points.
+set strip_x0 [[[lindex $lanes 0] getBBox] xMin]
+set strip_x1 [[[lindex $lanes end] getBBox] xMax]
+set row_orients {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_orients [$box yMin] [$row getOrient]
+  if {[$box yMin] < $lane_top || ([$box xMin] >= $strip_x0 && [$box xMax] <= $strip_x1)} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set x0 [expr {max([$box xMin], $strip_x0)}]
+  set x1 [expr {min([$box xMax], $strip_x1)}]
+  odb::dbRow_destroy $row
+  if {$x1 > $x0} {
+    odb::dbRow_create $block $name $site $x0 [$box yMin] $orient HORIZONTAL [expr {($x1 - $x0) / [$site getWidth]}] [$site getWidth]
+  }
+}
+set strip_site [[lindex [$block getRows] 0] getSite]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set added 0
+for {set y [expr {$lane_top + round($lane_north_halo * $dbu)}]} {$y < $lane_top + round($macro_halo * $dbu)} {incr y $row_height_dbu} {
+  if {![dict exists $row_orients $y]} {
+    error "floorplan: no row orientation known at y [expr {double($y) / $dbu}] um"
+  }
+  foreach lane $lanes {
+    set box [$lane getBBox]
+    odb::dbRow_create $block strip_row_${added} $strip_site [$box xMin] $y [dict get $row_orients $y] HORIZONTAL \
+      [expr {([$box xMax] - [$box xMin]) / [$strip_site getWidth]}] [$strip_site getWidth]
+    incr added
+  }
+}
+puts [format "floorplan: %d north strip rows added from %.2f um over the lanes, none past x %.2f or %.2f um" $added \
+  [expr {double($lane_top) / $dbu + $lane_north_halo}] [expr {double($strip_x0) / $dbu}] [expr {double($strip_x1) / $dbu}]]
+
 # Clear the strips beside the SRAMs
 set cleared 0
 foreach inst $memories {

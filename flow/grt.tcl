@@ -181,3 +181,6 @@ report_stage grt
 
 write_guides $out/route.guide
 write_db $out/grt.odb
+
+# Stop here if the layout is already lost
+check_stage_floor grt

@@ -40,6 +40,11 @@ proc lift_blockage {box} {
 }
 
 # Place globally with the level's options
+# PLACE_PERTURB adds options for a rebuild that checks how much the layout depends on its placement.
+if {[info exists ::env(PLACE_PERTURB)]} {
+  lappend place_options {*}$::env(PLACE_PERTURB)
+  puts "place: global placement perturbed with $::env(PLACE_PERTURB)"
+}
 global_placement -density $place_density {*}$place_options
 estimate_parasitics -placement
 

@@ -53,3 +53,18 @@ proc report_clock_arrivals {stage {branch_of ""}} {
       $stage $branch $corner [llength $times] [expr {1e9 * $low}] [expr {1e9 * $high}] [expr {1e9 * $mean}] [expr {1e9 * ($high - $low)}]]
   }
 }
+
+# Stop the flow at a stage whose setup slack, outputs included, is below the level's floor for it
+# A layout that misses by more at global route was not recovered by routing and the ECO (a rebuild of
+# release 1.0 reached sign-off at -2.13 ns).
+proc check_stage_floor {stage} {
+  if {![dict exists $::stage_setup_floors $stage]} {
+    return
+  }
+  set floor [dict get $::stage_setup_floors $stage]
+  set slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  if {$slack < $floor} {
+    error [format "%s: setup WNS %.3f ns at slow is below the stage's floor of %.3f ns, so the flow stops here" $stage $slack $floor]
+  }
+  puts [format "%s: setup WNS %.3f ns at slow, above the stage's floor of %.3f ns" $stage $slack $floor]
+}

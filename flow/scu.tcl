@@ -20,6 +20,8 @@ set min_side_strip 30.0
 set ram_gap 60.0
 set corridor_height 50.0
 set north_strip_height 20.0
+# The north strip's rows start one row above the lanes, so that it offers four rows to the port buffers
+set lane_north_halo 3.78
 set channel_width 20.0
 
 # Placement and routing

@@ -68,8 +68,15 @@ proc top_arrivals {} {
   foreach sram [get_cells -filter "ref_name =~ RM_*" *] {
     lappend pins [get_pins [get_full_name $sram]/A_CLK]
   }
+  # Visit the pins by name: their handles' text holds memory addresses, and sorting by it made the balancing
+  # insert its delay cells in a different order in each run (the clean rebuild of release 1.0 differed from here on).
+  set by_name {}
+  foreach pin $pins {
+    dict set by_name [get_full_name $pin] $pin
+  }
   set found {}
-  foreach pin [lsort -unique $pins] {
+  foreach name [lsort [dict keys $by_name]] {
+    set pin [dict get $by_name $name]
     set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
     if {[$master findMTerm GCLK] ne "NULL" || ([$master isBlock] && [$master findMTerm A_CLK] eq "NULL")} {

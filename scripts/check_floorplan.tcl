@@ -149,6 +149,9 @@ foreach inst $blocks {
   set y0 [expr {[$box yMin] - $halo + 1}]
   set x1 [expr {[$box xMax] + $halo - 1}]
   set y1 [expr {[$box yMax] + $halo - 1}]
+  if {[info exists lane_north_halo] && [[$inst getMaster] getName] eq "scu_lane"} {
+    set y1 [expr {[$box yMax] + round($lane_north_halo * $dbu) - 1}]
+  }
   foreach row [$block getRows] {
     set rbox [$row getBBox]
     if {[$rbox xMin] < $x1 && $x0 < [$rbox xMax] && [$rbox yMin] < $y1 && $y0 < [$rbox yMax]} {
@@ -165,7 +168,7 @@ foreach inst $blocks {
 if {[llength $bad]} {
   result FAIL halo "[llength $bad] intrusions: [join [lrange $bad 0 4] {; }]"
 } else {
-  result PASS halo [format "no row or cell within %.1f um of a block" $macro_halo]
+  result PASS halo [format "no row or cell within %.1f um of a block, nor within %.2f um north of a lane" $macro_halo [expr {[info exists lane_north_halo] ? $lane_north_halo : $macro_halo}]]
 }
 
 # Measure utilization over the rows, which exclude the blocks and their halos
