@@ -10,8 +10,13 @@ specification*) describes the fixed design. A second round of cases on the
 same architecture is entered as R-16 to R-20, and the review of the revised
 floorplan, with the SRAMs along each lane's north edge, as FR-1 to FR-4.
 
-The last column names the test or run that covers the finding. Where that
-test or run does not exist yet, the table says so.
+The last column names the test or run that covers each finding, with its
+result. The results are those of the lane's sign-off in run 015 and the top's
+in run 020, both SIGNOFF PASS, and of the own checks run on those two layouts
+in run 020. They will be restated when the runs of the next release land. A
+bench run named as passing in runs 015 and 020 passed in both sign-off runs on
+the RTL and on the synthesized and final netlists. An earlier failure is kept
+only as history. Where nothing covers a finding, the table says so.
 
 Findings
 --------
