@@ -5,10 +5,28 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-early ci-selftest
 
-# Run what every landing must pass
-ci: ci-function ci-flow ci-early ci-floorplan ci-selftest
-	@echo "CI: all steps passed"
-	@echo "ci: 9 passed, 0 failed"
+# Run what every landing must pass, one step at a time, and count the steps that passed
+CI_STEPS ?= ci-function ci-flow ci-early ci-floorplan ci-selftest four-state four-state-selftest \
+  mutant-proofs mutant-proofs-selftest ci-count-selftest
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "CI: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI: FAIL step $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
+
+# Show that the count fails when a step fails
+.PHONY: ci-count-selftest ci-failing-step
+ci-count-selftest:
+	@scripts/expect_failure.sh $(CI_OUT)/count-selftest.log "step" \
+	  $(MAKE) --no-print-directory ci CI_STEPS="four-state-selftest ci-failing-step"
+	@grep -q "^ci: 1 passed, 1 failed, of 2 steps" $(CI_OUT)/count-selftest.log
+
+ci-failing-step:
+	@echo "ci-failing-step: exits 1 on purpose"; exit 1
 
 # Check the lock, the design descriptions, the bench, coverage and mutants of both levels
 ci-function:
@@ -39,7 +57,6 @@ four-state-selftest:
 	scripts/expect_failure.sh build/fourstate/selftest.log "unknown" \
 	  scripts/four_state.sh build/fourstate/bad tests/cases/four_state_unreset.v
 
-ci: four-state four-state-selftest
 
 # Back end and own sign-off scripts
 -include flow/backend.mk
@@ -56,4 +73,3 @@ mutant-proofs-selftest:
 	scripts/expect_failure.sh build/mutant-proofs-selftest.log "scu23" \
 	  env MUTANT_FILE=tests/cases/mutant_strobe_never_reset.sv verif/mutants/run_proofs.sh build/mutant-proofs-selftest scu23
 
-ci: mutant-proofs mutant-proofs-selftest
