@@ -138,7 +138,7 @@ foreach row [$block getRows] {
   }
 }
 
-# Give the north strip rows from one row above the lanes, and none past the outer lanes' outer edges
+# Give the north strip two more rows over each lane's north pins, and none past the outer lanes' outer edges
 # With the lanes' 10 um halo the strip kept two rows over them, and the 144 port buffers and diodes at lane 3's
 # north pins filled both end to end. In a rebuild of release 1.0 they spilled into the die's north-east corner, a
 # port net of lane 3 was routed 2.5 mm round the lane, and the drop there went over its share. Nothing is now
@@ -170,13 +170,22 @@ for {set y [expr {$lane_top + round($lane_north_halo * $dbu)}]} {$y < $lane_top 
     error "floorplan: no row orientation known at y [expr {double($y) / $dbu}] um"
   }
   foreach lane $lanes {
-    set box [$lane getBBox]
-    odb::dbRow_create $block strip_row_${added} $strip_site [$box xMin] $y [dict get $row_orients $y] HORIZONTAL \
-      [expr {([$box xMax] - [$box xMin]) / [$strip_site getWidth]}] [$strip_site getWidth]
+    set x0 [$block getDieArea]
+    set x0 [$x0 xMax]
+    foreach iterm [$lane getITerms] {
+      if {[regexp {^(expect_data|capture_data|capture_fail)\[} [[$iterm getMTerm] getName]]} {
+        set x0 [expr {min($x0, [[$iterm getBBox] xMin])}]
+      }
+    }
+    set strip_site_width [$strip_site getWidth]
+    set x0 [expr {max([[$lane getBBox] xMin], ($x0 - round($port_row_reach * $dbu)) / $strip_site_width * $strip_site_width)}]
+    set x1 [[$lane getBBox] xMax]
+    odb::dbRow_create $block strip_row_${added} $strip_site $x0 $y [dict get $row_orients $y] HORIZONTAL \
+      [expr {($x1 - $x0) / $strip_site_width}] $strip_site_width
     incr added
   }
 }
-puts [format "floorplan: %d north strip rows added from %.2f um over the lanes, none past x %.2f or %.2f um" $added \
+puts [format "floorplan: %d north strip rows added from %.2f um over the lanes' north pins, none past x %.2f or %.2f um" $added \
   [expr {double($lane_top) / $dbu + $lane_north_halo}] [expr {double($strip_x0) / $dbu}] [expr {double($strip_x1) / $dbu}]]
 
 # Clear the strips beside the SRAMs
@@ -267,18 +276,19 @@ set band_blockage [odb::dbBlockage_create $block $fence_x0 [expr {round(($even_y
   $fence_x1 [expr {round(($odd_y - $macro_halo) * $dbu)}]]
 $band_blockage setSoft
 
-# Keep the top's logic out of the north strip above the centre while global placement runs
-# Cells pulled towards the APB pins otherwise end past the SRAM stack in the north strip. A fence did that
+# Keep the top's logic out of the north strip while global placement runs
+# Cells pulled towards the APB pins otherwise end past the SRAM stack in the north strip, and with the strip's
+# extra rows the APB bridge's held address and write data went into the strip over lane 1. A fence did that
 # before, but the placer measured the fence by its bounding box and counted the lower SRAM twice, as a macro
 # and as rowless area: it saw the centre 69% full where its rows are 53% full, stopped at 19% overflow with a
 # fifth of the cell area over the SRAM, and legalization piled that into the logic block's top rows at 90 to
 # 110%, where detailed routing left its Metal2 shorts (run 016). Without the fence the placer sees the SRAMs as
 # it sees the lanes. The blockage holds only while global placement runs: the port buffers need the strip.
-set north_blockage_box [list $fence_x0 [expr {round(($die_height - $north_strip) * $dbu)}] \
-  $fence_x1 [expr {round($die_height * $dbu)}]]
+set north_blockage_box [list 0 [expr {round(($die_height - $north_strip) * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 odb::dbBlockage_create $block {*}$north_blockage_box
 odb::dbStringProperty_create $block global_placement_blockages [list $north_blockage_box]
-puts [format "floorplan: north strip above the centre blocked for global placement, %.2f to %.2f um" \
+puts [format "floorplan: north strip blocked for global placement, %.2f to %.2f um" \
   [expr {[lindex $north_blockage_box 0] / double($dbu)}] [expr {[lindex $north_blockage_box 2] / double($dbu)}]]
 
 # Put each lane's die pins directly below or above its own lane pins

@@ -20,8 +20,10 @@ set min_side_strip 30.0
 set ram_gap 60.0
 set corridor_height 50.0
 set north_strip_height 20.0
-# The north strip's rows start one row above the lanes, so that it offers four rows to the port buffers
+# The north strip's rows start one row above the lanes from 150 um west of their north pins, so that it
+# offers four rows to their port buffers and diodes
 set lane_north_halo 3.78
+set port_row_reach 150.0
 set channel_width 20.0
 
 # Placement and routing
