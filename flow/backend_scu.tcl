@@ -26,6 +26,9 @@ set setup_margin 0.05
 # the same kind of path missed flat by 0.116 ns after routing (run 019), where the flat mean lay 0.36 ns after
 # the top's own.
 set test_mode_setup_margin 0.5
+# Hold in the test modes gets no repair after the tree, so it starts with room for what routing takes
+# At the functional margin, pwdata into the APB bridge's held write data ended at +0.007 ns at fast (run 020).
+set test_mode_hold_margin 0.1
 set hold_margin 0.03
 
 # Routing

@@ -27,6 +27,9 @@ report_stage ${mode}_before
 if {[info exists test_mode_setup_margin]} {
   set setup_margin $test_mode_setup_margin
 }
+if {[info exists test_mode_hold_margin]} {
+  set hold_margin $test_mode_hold_margin
+}
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement {*}$placement_options
