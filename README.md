@@ -147,6 +147,14 @@ change only documents, run records and the empty pending list.
 | Own checks (`make own-checks`) on both levels' sign-off outputs | all pass (run 020) |
 | `make signoff` in a clean clone of cbb4db5, 6 threads | PASS at both levels and every own check, in 78 minutes; its own rebuild of the top differs slightly from run 020 and also passes |
 
+A later `make signoff` in a clean clone of 26b5bd7 itself, at 6 threads with
+the lock beside the clone, passed the lane but failed the top: its rebuild of
+the top differed from run 020 and missed output setup by 2.13 ns
+(`u_lane3/capture_data[29]`, routed 2.5 mm round lane 3), with the drop at
+1.159% against 1.1 and flat setup at -1.961 ns. Release 1.0 therefore does not
+rebuild to a signed-off top from its own commit. Run 021 records that rebuild,
+its result lines and the causes.
+
 The verdicts are in `runs/excerpts/020-release.txt`, the own checks in
 `runs/excerpts/020-own-checks.txt` and the clean run in
 `runs/excerpts/020-clean-make-signoff.txt`. The tools were signoff 1.6d, OpenROAD
