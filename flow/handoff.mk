@@ -3,16 +3,16 @@
 HANDOFF ?= build/views
 HANDOFF_THREADS ?= 2
 HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typ fast
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: views-chains views-ir views-index chains-selftest
+.PHONY: views-chains views-ir views-index chains-selftest timing-summary-selftest
 
 lane-views: $(LANE)/views/scu_lane.gds $(LANE)/views/timing/summary.txt $(LANE)/views/pin_table.rst
 scu-views: $(SCU)/views/keatite_scu.gds $(SCU)/views/timing/summary.txt $(SCU)/views/pin_table.rst
 views: views-index
 signoff: views-chains
-own-checks-selftest: chains-selftest
+own-checks-selftest: chains-selftest timing-summary-selftest
 
 # ---------------------------------------------------------------------------
 # Filled GDS
@@ -27,7 +27,7 @@ $(SCU)/views/keatite_scu.gds: $(SCU)/final.gds scripts/handoff_fill.py
 	  klayout -n sg13g2 -zz -r scripts/handoff_fill.py -rd output_file=$@ $<
 
 # ---------------------------------------------------------------------------
-# Timing of every mode, from the final database and its own SPEF, one corner a session
+# Timing of every mode at sign-off's corners, one corner a session, each extracting the final database afresh
 
 # Usage: $(call timing_results,ENVIRONMENT,LEVEL_DIR)
 define timing_results
@@ -47,6 +47,11 @@ $(LANE)/views/timing/summary.txt: $(LANE)/views.done scripts/handoff_timing.tcl 
 
 $(SCU)/views/timing/summary.txt: $(SCU)/views.done $(LANE_VIEWS) scripts/handoff_timing.tcl scripts/timing_summary.awk
 	$(call timing_results,$(SCU_ENV) LEVEL=scu,$(SCU))
+
+# Show that the summary fails on results with a repeated session and an unread slack
+timing-summary-selftest:
+	@scripts/expect_failure.sh $(HANDOFF)/selftest/timing_summary.log "duplicate number results" \
+	  awk -v expected=$(words $(foreach mode,$(MODES),$(HANDOFF_CORNERS))) -f scripts/timing_summary.awk tests/cases/timing_results_repeated.txt
 
 # ---------------------------------------------------------------------------
 # Pin tables

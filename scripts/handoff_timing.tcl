@@ -8,16 +8,30 @@ set corner $::env(CORNER)
 set reports $::env(TIMING_OUT)
 file mkdir $reports
 
-# Read the final database with its own extraction at this corner
-set spef $out/views/${design}_$corner.spef
-foreach file [list $out/final.odb $spef] {
-  if {![file exists $file]} {
-    puts "timing: FAIL missing $file"
-    exit 1
-  }
+# Read the final database
+set database $out/final.odb
+if {![file exists $database]} {
+  puts "timing: FAIL missing $database"
+  exit 1
 }
-read_db $out/final.odb
+read_db $database
+
+# Extract afresh as sign-off does, at nominal resistance with the capacitance spread to the corner
+# The views' SPEF files scale resistance by the same factor, which took 13 ps off the lane's setup at slow.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set factors {slow 1.12 typ 1.0 fast 0.88}
+if {![dict exists $factors $corner]} {
+  puts "timing: FAIL no capacitance factor for corner $corner"
+  exit 1
+}
+set factor [dict get $factors $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+set spef $reports/${design}_$corner.spef
+write_spef $spef
 read_spef $spef
+puts "timing: extracted $spef, capacitance times $factor"
 
 # Read the mode's constraints as sign-off does, with the built tree's latencies
 set ::clock_tree_built 1
@@ -28,8 +42,13 @@ puts "timing: $design, mode $mode, corner $corner"
 # Sum up each check
 set summary {}
 foreach {check side} {setup max hold min} {
+  # Keep the formatted slack a string, since expr would turn 0.050 back into 0.05
   set worst [sta::worst_slack_cmd $side]
-  set worst [expr {$worst > 1e20 ? "none" : [format %.3f [sta::time_sta_ui $worst]]}]
+  if {$worst > 1e20} {
+    set worst none
+  } else {
+    set worst [format %.3f [sta::time_sta_ui $worst]]
+  }
   set total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
   set failing [sta::endpoint_violation_count $side]
   puts "timing: $check worst $worst ns, total $total ns, $failing failing endpoints"
@@ -39,7 +58,7 @@ foreach {check side} {setup max hold min} {
 # Write the slack summary and the worst paths of each check
 set report $reports/${mode}_$corner.rpt
 set stream [open $report w]
-puts $stream "$design, mode $mode, corner $corner, [file tail $spef]"
+puts $stream "$design, mode $mode, corner $corner, [file tail $spef] (capacitance times $factor)"
 puts $stream [format "%-6s %10s %12s %10s" check "worst ns" "total ns" failing]
 foreach check {setup hold} offset {0 3} {
   lassign [lrange $summary $offset [expr {$offset + 2}]] worst total failing
