@@ -23,9 +23,3 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "abstract: wrote $views/$design.lef"
 }
-
-# Write the abstract once, with the slow view
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  puts "abstract: wrote $views/$design.lef"
-}
