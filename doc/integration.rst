@@ -333,8 +333,8 @@ SDC of each mode                   ``build/LEVEL/views/DESIGN_MODE.sdc``
                                    (``func``, ``shift``, ``capture``)
 Chains of one level                ``build/LEVEL/views/chains.txt``
 Pin table                          ``build/LEVEL/views/pin_table.rst``
-Timing by mode and corner          ``build/LEVEL/views/timing/summary.txt`` and
-                                   ``MODE_CORNER.rpt``
+Timing by mode and corner          ``build/LEVEL/views/timing/summary.txt``,
+                                   ``MODE_CORNER.rpt`` and ``DESIGN_CORNER.spef``
 Unit chain definitions             ``build/views/chains.json``, ``chains.txt``
 Static IR and drop maps            ``build/views/ir/ir.txt``,
                                    ``drop_WORKLOAD_RAIL.png``
@@ -373,32 +373,52 @@ flip-flops swapped (``tests/cases/chain_definitions_swapped.sed``).
 Results of the current layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures in this section were made by ``make views`` from the signed-off
-lane of run 015 and the signed-off top of run 020. Every unit chain passed
-the netlist check (chains 2 and 7 have 897 flip-flops, the others 898). The
-slacks are in ns, from the final databases with their own SPEF at each
-corner, and ``build/LEVEL/views/timing`` holds the worst paths of each
+The chain results in this section were made by ``make views`` from the
+signed-off lane of run 015 and the signed-off top of run 020. Every unit chain
+passed the netlist check (chains 2 and 7 have 897 flip-flops, the others 898).
+The slacks were made by the two timing summary targets
+(``build/lane/views/timing/summary.txt`` and
+``build/scu/views/timing/summary.txt``), rerun on the same layouts. They are
+in ns, and ``build/LEVEL/views/timing`` holds the worst paths of each
 session. The top's slacks are estimates, because the lanes are timed through
 their Liberty views.
 
 =======  ======  ==========  =========  =========  ========
 Mode     Corner  Lane setup  Lane hold  Top setup  Top hold
 =======  ======  ==========  =========  =========  ========
-func     slow    +0.002      +0.163     +0.051     +0.226
-func     fast    +0.687      +0.057     +1.002     +0.042
-shift    slow    +0.002      +0.163     +0.051     +0.052
-shift    fast    +0.687      +0.057     +1.001     +0.006
-capture  slow    +0.002      +0.163     +0.051     +0.052
-capture  fast    +0.687      +0.057     +1.001     +0.006
+func     slow    +0.015      +0.162     +0.057     +0.226
+func     typ     +0.488      +0.101     +0.709     +0.127
+func     fast    +0.686      +0.052     +1.002     +0.043
+shift    slow    +0.015      +0.162     +0.057     +0.050
+shift    typ     +0.488      +0.101     +0.714     +0.014
+shift    fast    +0.686      +0.052     +1.000     +0.007
+capture  slow    +0.015      +0.162     +0.057     +0.050
+capture  typ     +0.488      +0.101     +0.714     +0.014
+capture  fast    +0.686      +0.052     +1.000     +0.007
 =======  ======  ==========  =========  =========  ========
 
-No endpoint fails at either level in any mode or corner. Sign-off's own
-timing of the same layouts, which is the reference, differs by up to
-0.013 ns. It reads setup +0.015 ns for the lane (run 015) and, for the top
-(run 020), setup +0.057 ns at slow (the loop trace SRAM read into
-``answer_data``), hold +0.226 ns at slow and +0.043 ns at fast in func, and
-hold +0.050 ns at slow and +0.007 ns at fast in shift and capture (``pwdata``
-into the APB bridge's ``held_wdata``).
+No endpoint fails at either level in any mode or corner. The slacks are
+timed on the same inputs as sign-off's timing, and every figure in the table
+equals sign-off's (run 015 for the lane, run 020 for the top) to the
+picosecond. Each session loads one corner, reads the mode's SDC with the
+clocks propagated, and extracts the final database afresh with the kit's
+OpenRCX rules at nominal resistance, with the capacitance multiplied by 1.12
+at slow, 1.0 at typ and 0.88 at fast, as sign-off does. These parasitics are
+kept as ``build/LEVEL/views/timing/DESIGN_CORNER.spef``. The top's worst
+setup path is the loop trace SRAM read into ``answer_data``, and its worst
+hold path in shift and capture is ``pwdata`` into the APB bridge's
+``held_wdata``. The summary fails if a session's result is missing, repeated
+or unread, and ``make timing-summary-selftest`` shows it failing on a repeated
+session and an unread slack (``tests/cases/timing_results_repeated.txt``).
+
+Note that the SPEF files among the views, and the Liberty views and the final
+stage's log that are timed on them, come from the flow's own extraction,
+which differs from sign-off's. It multiplies the resistance by the same
+factor as the capacitance (1.12 at slow, 0.88 at fast), and the typical file
+holds the capacitance at 1/1.12 of nominal. Timed on those files, the lane's
+setup reads +0.002 ns at slow instead of +0.015 ns, and the top's +0.051 ns
+instead of +0.057 ns. Use the files in ``build/LEVEL/views/timing`` where
+you need sign-off's parasitics.
 
 Known limits and open items
 ---------------------------
