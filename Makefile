@@ -29,7 +29,7 @@ lane-place: $(LANE)/place.odb
 lane-abstract: $(LANE)/abstract/scu_lane.lef
 
 $(LANE)/synth.stamp: FORCE
-	@$(STAMP) $@ "$(LANE_RTL)" $(LANE_RTL) flow/synth.tcl $(LANE_CONFIG)
+	@$(STAMP) $@ "$(LANE_RTL)" $(LANE_RTL) flow/synth.tcl flow/net_names.py $(LANE_CONFIG)
 $(LANE)/synth.v: $(LANE)/synth.stamp
 	@$(LANE_ENV) RTL="$(LANE_RTL)" $(RUN) synth $(LANE)/logs/synth.log yosys -c flow/synth.tcl
 
@@ -75,7 +75,7 @@ LANE_VIEWS := $(LANE_VIEWS_DIR)/scu_lane.lef
 endif
 
 $(SCU)/synth.stamp: FORCE
-	@$(STAMP) $@ "$(SCU_RTL)" $(SCU_RTL) flow/synth.tcl $(SCU_CONFIG)
+	@$(STAMP) $@ "$(SCU_RTL)" $(SCU_RTL) flow/synth.tcl flow/net_names.py $(SCU_CONFIG)
 $(SCU)/synth.v: $(SCU)/synth.stamp
 	@$(SCU_ENV) RTL="$(SCU_RTL)" $(RUN) synth $(SCU)/logs/synth.log yosys -c flow/synth.tcl
 

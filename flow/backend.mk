@@ -50,13 +50,21 @@ lane-views: $(LANE)/views.done
 $(LANE)/eco.stamp: $(LANE)/route.odb FORCE
 	@$(STAMP) $@ "$(BACKEND_THREADS)" $< flow/eco.tcl flow/extract.tcl $(LANE_BACKEND)
 $(LANE)/eco.odb: $(LANE)/eco.stamp
-	@$(LANE_BACKEND_ENV) EXTRACT_FROM=route $(RUN) extract $(LANE)/logs/extract_route.log $(BACKEND_OPENROAD) flow/extract.tcl
+	@for corner in slow fast; do \
+	  $(LANE_BACKEND_ENV) EXTRACT_FROM=route CORNER=$$corner EXTRACT_RESISTANCE=scaled SPEF_OUT=$(LANE)/spef/route_$$corner.spef \
+	    $(RUN) extract $(LANE)/logs/extract_route_$$corner.log $(BACKEND_OPENROAD) flow/extract.tcl; \
+	done
 	@$(LANE_BACKEND_ENV) $(RUN) eco $(LANE)/logs/eco.log $(BACKEND_OPENROAD) flow/eco.tcl
 
 $(LANE)/final.stamp: $(LANE)/$(LANE_ROUTED).odb FORCE
-	@$(STAMP) $@ "$(BACKEND_THREADS) $(LANE_ROUTED)" $< flow/final.tcl $(LANE_BACKEND)
+	@$(STAMP) $@ "$(BACKEND_THREADS) $(LANE_ROUTED)" $< flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(LANE_BACKEND)
 $(LANE)/final.odb: $(LANE)/final.stamp
 	@$(LANE_BACKEND_ENV) FINAL_FROM=$(LANE_ROUTED) $(RUN) final $(LANE)/logs/final.log $(BACKEND_OPENROAD) flow/final.tcl
+	@for corner in slow typ fast; do \
+	  $(LANE_BACKEND_ENV) EXTRACT_FROM=final CORNER=$$corner EXTRACT_RESISTANCE=nominal SPEF_OUT=$(LANE)/views/scu_lane_$$corner.spef \
+	    $(RUN) extract $(LANE)/logs/extract_final_$$corner.log $(BACKEND_OPENROAD) flow/extract.tcl; \
+	done
+	@$(LANE_BACKEND_ENV) $(RUN) final $(LANE)/logs/final_timing.log $(BACKEND_OPENROAD) flow/final_timing.tcl
 
 # GDS from the routed DEF, with the kit's cell and SRAM layouts
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
@@ -126,13 +134,21 @@ $(SCU)/route.odb: $(SCU)/route.stamp
 $(SCU)/eco.stamp: $(SCU)/route.odb FORCE
 	@$(STAMP) $@ "$(BACKEND_THREADS)" $< flow/eco.tcl flow/extract.tcl $(SCU_BACKEND)
 $(SCU)/eco.odb: $(SCU)/eco.stamp
-	@$(SCU_BACKEND_ENV) EXTRACT_FROM=route $(RUN) extract $(SCU)/logs/extract_route.log $(BACKEND_OPENROAD) flow/extract.tcl
+	@for corner in slow fast; do \
+	  $(SCU_BACKEND_ENV) EXTRACT_FROM=route CORNER=$$corner EXTRACT_RESISTANCE=scaled SPEF_OUT=$(SCU)/spef/route_$$corner.spef \
+	    $(RUN) extract $(SCU)/logs/extract_route_$$corner.log $(BACKEND_OPENROAD) flow/extract.tcl; \
+	done
 	@$(SCU_BACKEND_ENV) $(RUN) eco $(SCU)/logs/eco.log $(BACKEND_OPENROAD) flow/eco.tcl
 
 $(SCU)/final.stamp: $(SCU)/$(SCU_ROUTED).odb FORCE
-	@$(STAMP) $@ "$(BACKEND_THREADS) $(SCU_ROUTED)" $< flow/final.tcl $(SCU_BACKEND)
+	@$(STAMP) $@ "$(BACKEND_THREADS) $(SCU_ROUTED)" $< flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(SCU_BACKEND)
 $(SCU)/final.odb: $(SCU)/final.stamp
 	@$(SCU_BACKEND_ENV) FINAL_FROM=$(SCU_ROUTED) $(RUN) final $(SCU)/logs/final.log $(BACKEND_OPENROAD) flow/final.tcl
+	@for corner in slow typ fast; do \
+	  $(SCU_BACKEND_ENV) EXTRACT_FROM=final CORNER=$$corner EXTRACT_RESISTANCE=nominal SPEF_OUT=$(SCU)/views/keatite_scu_$$corner.spef \
+	    $(RUN) extract $(SCU)/logs/extract_final_$$corner.log $(BACKEND_OPENROAD) flow/extract.tcl; \
+	done
+	@$(SCU_BACKEND_ENV) $(RUN) final $(SCU)/logs/final_timing.log $(BACKEND_OPENROAD) flow/final_timing.tcl
 
 # GDS with the kit's cells, the top's SRAMs and the routed lane
 SCU_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(LANE_VIEWS_DIR)/scu_lane.lef

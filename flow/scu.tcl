@@ -6,6 +6,7 @@ set black_boxes {scu_lane}
 # The lane's RTL is read for its ports, so its memory must be known too
 set rtl_macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set sdc constraints/scu/func.sdc
+set number_private_nets 1
 set period_ps 7500
 
 # Hardened lane views, from the lane's placed database until it is routed

@@ -67,4 +67,13 @@ yosys check -assert
 
 # Write the netlist and its size
 yosys tee -o $out/synth_stat.txt stat -liberty $lib
-yosys write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
+yosys write_verilog -noattr -noexpr -nohex -nodec $out/synth_names.v
+
+# Number the private nets in the order the cells use them, where the level asks for it
+# The top's synthesis gave three different numberings of the same netlist in 20 runs, and each sent the
+# layout elsewhere. The lane's gave one in 12.
+if {[info exists number_private_nets] && $number_private_nets} {
+  exec python3 $::env(FLOW_DIR)/net_names.py $out/synth_names.v $out/synth.v >@ stdout
+} else {
+  file copy -force $out/synth_names.v $out/synth.v
+}
