@@ -151,6 +151,9 @@ clock_tree_synthesis -clk_nets [dict keys $tree_nets] -buf_list $cts_buffers -ro
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
+# Hold every clock driver to the fanout limit
+split_clock_fanout $cts_cluster_size
+
 # Clock the SRAMs from a buffer of their own on the register tree of the top branch, ahead of the registers
 hang_srams_on_buffer $sram_pins $sram_clock_levels $sram_clock_buffer
 

@@ -671,3 +671,56 @@ proc buffer_sram_pins {cell band_y} {
   }
   puts "cts: $count buffers beside the SRAM pins in the loop band"
 }
+
+# Split every clock net past the fanout limit under buffers of the driver's kind, grouped west to east
+# The tree builder once pruned the inner levels of an H-tree and left its root driving 16 buffers, against
+# Liberty's limit of 8 (u_window_search.search_clk). Every load moves one buffer down, so the branch stays
+# balanced within itself and is balanced against the others afterwards.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$driver eq "NULL" || [llength $loads] <= $limit} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf* [$master getName]]} {
+      set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $loads]
+    set groups [expr {int(ceil(double([llength $sorted]) / $limit))}]
+    set per_group [expr {int(ceil(double([llength $sorted]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name clock_split_${split}_$group
+      set buffer [place_new_cell [$master getName] $name [expr {$sum_x / [llength $members] / $dbu}] \
+        [expr {$sum_y / [llength $members] / $dbu}]]
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+    }
+    puts "cts: [$net getName] split from [llength $loads] loads under $groups buffers"
+    incr split
+  }
+  return $split
+}
