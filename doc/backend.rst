@@ -44,8 +44,9 @@ grt        ``grt.odb``         global route, repair on routed parasitics,
 route      ``route.odb``       detailed route and antenna repair
 eco        ``eco.odb``         timing repair on extracted parasitics, then
                                incremental routing
-final      ``final.odb``       database, DEF, netlist, SPEF of each corner,
-                               timing on the extracted layout
+final      ``final.odb``       database, DEF, netlist, SPEF of each corner
+                               (one session each), timing on the extracted
+                               layout
 gds        ``final.gds``       KLayout stream with the kit's cell and SRAM
                                layouts (and the lane's, at the top)
 views      ``views/``          abstract, Liberty of each corner, netlist,
@@ -311,7 +312,8 @@ cts      sink cluster size    8                        8
 cts      cluster diameter     60 um                    60 um
 cts      buffer distance      100 um                   150 um
 cts      setup margin         0.05 ns                  0.05 ns
-cts      hold margin          0.03 ns                  0.03 ns
+cts      hold margin          0.03 ns                  0.03 ns, 0.1 ns in the
+                                                       test-mode sessions
 cts      branch tolerance     none                     0.05 ns
 cts      trunk buffers        none                     ``sg13g2_buf_8``, 300 um
 stitch   repair_design        20% slew and cap margin  1,000 um wire length cap
@@ -322,13 +324,31 @@ grt      layer adjustment     0.45, 0.25, 0.2, 0.1     0.45, 0.25, 0.2, 0.1,
                               (Metal2 to Metal5)       0.1 (to TopMetal1)
 grt      diode guards         none                     every lane pin and
                                                        every gate a lane drives
-route    setup floor          -0.15 ns                 -0.15 ns
+grt      stage floor          -0.5 ns                  -0.5 ns
+route    setup floor          -0.10 ns                 -0.15 ns
+final    stage floor          -0.1 ns                  -0.1 ns
 fill     cells                ``sg13g2_fill_*`` only   ``sg13g2_fill_*`` only
 =======  ===================  =======================  ========================
 
 Detailed routing starts only if the global route has no overflow (the global
 router stops the grt stage otherwise) and register setup at the slow corner
 is above the setup floor. Output ports are left out of that test, because
-their budgets are judged at sign-off and change little with routing. Fill goes in before detailed routing, and decap cells are
-not used. Extraction uses the kit's OpenRCX rules, scaled by 1.12 at the slow
-corner and 0.88 at the fast corner.
+their budgets are judged at sign-off and change little with routing. The
+grt and final stages then fail when setup at the slow corner, outputs included,
+is below their stage floor, so that a layout that is already lost is not
+routed, or not handed to sign-off. A rebuild of release 1.0 reached sign-off
+at -2.13 ns on an output after -4.96 ns at global route (run 021). Fill goes in
+before detailed routing, and decap cells are not used.
+
+Extraction uses the kit's OpenRCX rules, one corner a session, with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner as
+sign-off does. A second extraction in one session comes out scaled by the
+inverse of the first corner's factor, so before this rule the ECO's fast
+parasitics were 0.88 / 1.12 of nominal. The final stage writes the views' SPEF
+files at nominal resistance, as sign-off extracts. The ECO's own extraction
+scales the resistance with the capacitance, as a margin over sign-off.
+
+At the top, any clock driver left with more than 8 loads after the tree is
+built is split under buffers of its own kind, west to east, before the branches
+are balanced. The tree builder once pruned the inner levels of an H-tree and
+left ``u_window_search.search_clk``'s root driving 16 buffers.

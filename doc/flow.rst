@@ -83,6 +83,13 @@ limit, which it gives as 6.4e-14 pF, and sign-off corrects that to the kit's
 named after the register it holds (``u_slip.expect_now[26]_reg``), and other
 cells get short numbered names.
 
+Yosys can number the same top netlist's private nets differently from run to
+run (three numberings of one netlist in 20 runs of the top's synthesis, one in
+12 of the lane's), and each numbering sends placement elsewhere. At the top,
+``flow/net_names.py`` therefore numbers the private nets again in the order in
+which the cells use them, so that every run writes the same ``synth.v``. Cell
+names and connections are not changed.
+
 Floorplan
 ~~~~~~~~~
 
@@ -149,8 +156,16 @@ registers, the sample word buffers, repeaters and the scan port buffers. The
 stage 5 registers of each lane (those that drive its phase, freeze and reset,
 with the reset's bypass mux) are found from the lane's pins and fixed in the
 top reserved row under that lane, starting below its ``phase`` pins. The
-north strip keeps its rows for the port buffers of the expected data, captured
-data and fail flags. The short row pieces left in the end channels are removed,
+north strip holds the port buffers of the expected data, captured data and
+fail flags, and the diodes at their lane pins. Over the lanes its rows start
+one row (3.78 um) above the lane instead of a 10 um halo, from 150 um west of
+each lane's north pins to the lane's east edge, so that the 144 cells at each
+lane's 72 north pins get four rows, and no row reaches past the outer lanes
+into the strip's corners. With two rows, lane 3's cells filled the strip over
+its pins end to end and spilled into the die's north-east corner, the farthest
+point from the supply taps (run 021). A hard blockage over the whole strip
+holds while global placement runs and is lifted before the ports are buffered,
+so that only port buffers and the cells they need end up there. The short row pieces left in the end channels are removed,
 because the grid can't reach them, so ``scan_in`` and ``scan_out`` are placed
 on the west and east edges at the corridor's height.
 
@@ -204,9 +219,11 @@ at the fast corner for hold, with ideal clocks. The SDC's 5% derates and
 diverged (GPL-0305) on the sparse strip and is left out.
 
 The top's logic is kept in the centre without a fence. The floorplan puts a
-hard blockage over the north strip above the centre and lists it in the block
-property ``global_placement_blockages``; placement lifts it once global
-placement is done, so that the port buffers can use the strip. A fence to the
+hard blockage over the whole north strip and lists it in the block property
+``global_placement_blockages``, and placement lifts it once global placement is
+done, so that the port buffers can use the strip. With the blockage over the
+centre's part alone, the APB bridge's held address and write data moved into
+the strip's new rows over lane 1 and global route overflowed there. A fence to the
 centre's logic block and loop band served before run 017, but the placer
 measures a fence by its bounding box and counted the lower SRAM twice, as a
 macro and as rowless area: it saw the centre 69% full where its rows are 50%
@@ -215,6 +232,10 @@ legalization piled those cells into the logic block's top rows at 90 to 110%,
 where detailed routing left thousands of Metal2 shorts. Without the fence the
 placer treats the SRAMs as it treats the lanes, and at a density of 0.60 the
 centre's rows come out between 40 and 80%.
+
+``PLACE_PERTURB`` adds options to global placement, such as
+``-init_density_penalty 0.0001`` in place of 0.00008, for a rebuild that shows
+how much a layout depends on its placement.
 
 Every die pin gets its port buffer, including the 800 that face a lane pin:
 at the top a lane's pins are logic, and sign-off wants a buffer or pad between
@@ -318,7 +339,8 @@ Item            Target
 macros          placed, on the manufacturing grid, inside the core, no overlap
 orientation     both trace SRAMs R0 in the lane, lanes R0, even loop trace MX
                 and odd loop trace R0 at the top
-halo            no row and no cell within 10 um of a block
+halo            no row and no cell within 10 um of a block, nor within 3.78 um
+                of a lane's north edge at the top
 utilization     lane 54%, top centre 50% over its logic block and loop band,
                 within 1.5 points at the floorplan; at most 70% after placement
 channels        at most 25 um (top)
