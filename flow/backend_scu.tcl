@@ -27,8 +27,9 @@ set setup_margin 0.05
 # the top's own.
 set test_mode_setup_margin 0.5
 # Hold in the test modes gets no repair after the tree, so it starts with room for what routing takes
-# At the functional margin, pwdata into the APB bridge's held write data ended at +0.007 ns at fast (run 020).
-set test_mode_hold_margin 0.1
+# At the functional margin, pwdata into the APB bridge's held write data ended at +0.007 ns at fast (run 020),
+# and at 0.1 ns it ended at +0.024 ns.
+set test_mode_hold_margin 0.2
 set hold_margin 0.03
 
 # Routing
