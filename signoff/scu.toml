@@ -93,13 +93,14 @@ from = ["answer_data[*]_reg"]
 to = ["prdata[*]_reg"]
 reason = "the answer is held on the core side from before acknowledge rises until the next request, and the APB side loads prdata only once the synchronized acknowledge is seen"
 
-# Chain ends: two of the top's scan segments end on prdata registers (pclk in func) ahead of their lockup latches (clk)
+# Chain ends: a top scan segment that ends on a prdata register (pclk in func) ahead of its lockup latch (clk)
+# Segments are stitched by location, so which of the eight latches follow a prdata register depends on placement.
 [[crossing]]
 scheme = "other"
 from = ["prdata[*]_reg"]
-to = ["scan_lockup_2", "scan_lockup_7"]
+to = ["scan_lockup_*"]
 modes = ["func"]
-reason = "scan path only: lockup latches 2 and 7 pass the last flop of the top's chains 2 and 7 to lane 2's scan inputs, which lane 2 reads only while shifting in test mode, where the APB side runs on clk; in func the scan enable is 0 and nothing reads the latches"
+reason = "scan path only: each lockup latch passes the last flop of a top scan segment to lane 2's scan inputs, which lane 2 reads only while shifting in test mode, where the APB side runs on clk; in func the scan enable is 0 and nothing reads the latches"
 
 [[goal]]
 figure = "bench_phase_latency_cycles"
