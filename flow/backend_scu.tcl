@@ -28,8 +28,9 @@ set setup_margin 0.05
 set test_mode_setup_margin 0.5
 # Hold in the test modes gets no repair after the tree, so it starts with room for what routing takes
 # At the functional margin, pwdata into the APB bridge's held write data ended at +0.007 ns at fast (run 020),
-# and at 0.1 ns it ended at +0.024 ns.
-set test_mode_hold_margin 0.2
+# and at 0.1 ns at +0.024 ns. At 0.2 ns it ended at +0.118 ns, but the scan paths took 641 hold cells, 7.37% of
+# the top's cell area against the 8% limit (run 022).
+set test_mode_hold_margin 0.1
 set hold_margin 0.03
 
 # Routing
