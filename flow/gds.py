@@ -44,5 +44,8 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.ce
 if empty:
     print(f"gds: {len(empty)} cells are empty in their own GDS: {' '.join(sorted(empty))}")
 
-layout.write(out_file)
+# Write without time stamps, so that a rerun gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds: wrote {out_file}, {layout.cells()} cells")
