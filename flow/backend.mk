@@ -69,6 +69,39 @@ $(LANE)/final.gds: $(LANE)/final.odb flow/gds.py
 	@$(RUN) gds $(LANE)/logs/gds.log klayout -b -zz -r flow/gds.py -rd def_file=$(LANE)/final.def \
 	  -rd top_name=scu_lane -rd "lefs=$(LANE_LEFS)" -rd "gds=$(LANE_GDS)" -rd out_file=$@
 
+# Nets of the setup paths within FILL_SLACK ns of failing at the slow corner, in every mode
+FILL_SLACK := 0.3
+FILL_OPENROAD := openroad -exit -no_init -threads 2
+
+# Usage: $(call fill_nets,ENVIRONMENT,LEVEL_DIR)
+define fill_nets
+	@rm -f $(2)/fill_nets_*.txt
+	@for mode in $(MODES); do \
+	  $(1) MODE=$$mode CORNER=slow THREADS=2 FILL_SLACK=$(FILL_SLACK) \
+	    $(RUN) fill-nets $(2)/logs/fill_nets_$$mode.log $(FILL_OPENROAD) flow/fill_nets.tcl || exit 1; \
+	done
+	@sort -u $(2)/fill_nets_*.txt > $(2)/fill_nets.txt
+endef
+
+$(LANE)/fill_nets.stamp: $(LANE)/final.odb FORCE
+	@$(STAMP) $@ "$(FILL_SLACK)" $< $(LANE)/views/scu_lane_slow.spef $(LANE_SDC) flow/fill_nets.tcl
+$(LANE)/fill_nets.txt: $(LANE)/fill_nets.stamp
+	$(call fill_nets,$(LANE_ENV),$(LANE))
+
+# Filled GDS, which sign-off reads and the top and the integrator take
+# The top's chip grid crosses every lane on TopMetal2, so the lane's fill on that layer keeps clear of
+# the top's straps, and waits for the top's final database.
+.PHONY: lane-fill
+lane-fill: $(LANE)/views/scu_lane.gds
+$(LANE)/fill.stamp: $(LANE)/final.gds $(LANE)/fill_nets.txt $(SCU)/final.odb FORCE
+	@$(STAMP) $@ "parent_layers=TopMetal2" $< $(LANE)/fill_nets.txt $(LANE)/final.def $(LANE_LEFS) \
+	  $(SCU)/final.def $(SCU_LEFS) flow/fill.py
+$(LANE)/views/scu_lane.gds: $(LANE)/fill.stamp
+	@mkdir -p $(@D)
+	@$(RUN) fill $(LANE)/logs/fill.log klayout -b -r flow/fill.py -rd in_file=$(LANE)/final.gds -rd out_file=$@ \
+	  -rd top_name=scu_lane -rd def_file=$(LANE)/final.def -rd "lefs=$(LANE_LEFS)" -rd nets=$(LANE)/fill_nets.txt \
+	  -rd parent_def=$(SCU)/final.def -rd "parent_lefs=$(SCU_LEFS)" -rd parent_layers=TopMetal2
+
 $(LANE)/layout.png: $(LANE)/final.gds flow/picture.py
 	@$(RUN) picture $(LANE)/logs/picture.log klayout -zz -r flow/picture.py -rd gds_file=$< -rd png_file=$@
 
@@ -95,7 +128,7 @@ scu-cts: $(SCU)/cts.odb
 scu-grt: $(SCU)/grt.odb
 scu-route: $(SCU)/route.odb
 scu-eco: $(SCU)/eco.odb
-scu-final: $(SCU)/final.gds $(SCU)/layout.png
+scu-final: $(SCU)/final.gds $(SCU)/layout.png $(SCU)/views/keatite_scu.gds
 scu-views: $(SCU)/views.done
 
 $(SCU)/stitch.stamp: $(SCU)/place.odb FORCE
@@ -134,13 +167,27 @@ $(SCU)/final.stamp: $(SCU)/$(SCU_ROUTED).odb FORCE
 $(SCU)/final.odb: $(SCU)/final.stamp
 	@$(SCU_BACKEND_ENV) FINAL_FROM=$(SCU_ROUTED) $(RUN) final $(SCU)/logs/final.log $(BACKEND_OPENROAD) flow/final.tcl
 
-# GDS with the kit's cells, the top's SRAMs and the routed lane
+# GDS with the kit's cells, the top's SRAMs and the filled lane that the lane's sign-off read
 SCU_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(LANE_VIEWS_DIR)/scu_lane.lef
-SCU_GDS := $(LANE)/final.gds $(KIT_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+SCU_GDS := $(LANE)/views/scu_lane.gds $(KIT_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
-$(SCU)/final.gds: $(SCU)/final.odb $(LANE)/final.gds flow/gds.py
+$(SCU)/final.gds: $(SCU)/final.odb $(LANE)/views/scu_lane.gds flow/gds.py
 	@$(RUN) gds $(SCU)/logs/gds.log klayout -b -zz -r flow/gds.py -rd def_file=$(SCU)/final.def \
 	  -rd top_name=keatite_scu -rd "lefs=$(SCU_LEFS)" -rd "gds=$(SCU_GDS)" -rd out_file=$@
+
+# Fill the top's own areas up to TopMetal1, and TopMetal2 over the lanes too
+$(SCU)/fill_nets.stamp: $(SCU)/final.odb FORCE
+	@$(STAMP) $@ "$(FILL_SLACK)" $< $(SCU)/views/keatite_scu_slow.spef $(LANE_VIEWS_DIR)/scu_lane_slow.lib $(SCU_SDC) flow/fill_nets.tcl
+$(SCU)/fill_nets.txt: $(SCU)/fill_nets.stamp
+	$(call fill_nets,$(SCU_ENV),$(SCU))
+
+$(SCU)/fill.stamp: $(SCU)/final.gds $(SCU)/fill_nets.txt FORCE
+	@$(STAMP) $@ "blocks=scu_lane over_blocks=TopMetal2" $< $(SCU)/fill_nets.txt $(SCU)/final.def $(SCU_LEFS) flow/fill.py
+$(SCU)/views/keatite_scu.gds: $(SCU)/fill.stamp
+	@mkdir -p $(@D)
+	@$(RUN) fill $(SCU)/logs/fill.log klayout -b -r flow/fill.py -rd in_file=$(SCU)/final.gds -rd out_file=$@ \
+	  -rd top_name=keatite_scu -rd def_file=$(SCU)/final.def -rd "lefs=$(SCU_LEFS)" -rd nets=$(SCU)/fill_nets.txt \
+	  -rd blocks=scu_lane -rd over_blocks=TopMetal2
 
 $(SCU)/layout.png: $(SCU)/final.gds flow/picture.py
 	@$(RUN) picture $(SCU)/logs/picture.log klayout -zz -r flow/picture.py -rd gds_file=$< -rd png_file=$@ -rd size=3000

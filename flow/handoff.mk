@@ -1,10 +1,9 @@
-# Hand-off: filled GDS, timing by mode, pin tables, unit scan chains, static IR and the index
+# Hand-off: timing by mode, pin tables, unit scan chains, static IR and the index
 
 HANDOFF ?= build/views
 HANDOFF_THREADS ?= 2
 HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_CORNERS := slow fast
-KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 .PHONY: views-chains views-ir views-index chains-selftest
 
@@ -13,18 +12,6 @@ scu-views: $(SCU)/views/keatite_scu.gds $(SCU)/views/timing/summary.txt $(SCU)/v
 views: views-index
 signoff: views-chains
 own-checks-selftest: chains-selftest
-
-# ---------------------------------------------------------------------------
-# Filled GDS
-
-# Fill each level's stream with the kit's decks; the top's stream already holds the lane's
-$(LANE)/views/scu_lane.gds: $(LANE)/final.gds scripts/handoff_fill.py
-	@KLAYOUT_PATH=$(KIT_KLAYOUT) $(RUN) fill $(LANE)/logs/fill.log \
-	  klayout -n sg13g2 -zz -r scripts/handoff_fill.py -rd output_file=$@ $<
-
-$(SCU)/views/keatite_scu.gds: $(SCU)/final.gds scripts/handoff_fill.py
-	@KLAYOUT_PATH=$(KIT_KLAYOUT) $(RUN) fill $(SCU)/logs/fill.log \
-	  klayout -n sg13g2 -zz -r scripts/handoff_fill.py -rd output_file=$@ $<
 
 # ---------------------------------------------------------------------------
 # Timing of every mode, from the final database and its own SPEF, one corner a session
