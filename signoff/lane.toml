@@ -6,7 +6,11 @@ patience = 2
 [files]
 synth = "build/lane/synth.v"
 odb = "build/lane/final.odb"
-gds = "build/lane/final.gds"
+gds = "build/lane/views/scu_lane.gds"
+
+# The filled stream, as handed off
+[decks]
+density = true
 
 [[mode]]
 name = "func"

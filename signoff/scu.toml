@@ -3,10 +3,18 @@ include = ["signoff/scu.limits.toml", "signoff/scu_power.toml"]
 design = "design.json"
 patience = 4
 
+# The lane's sign-off run, whose drc and lvs passed on the lane's filled stream
+[vars]
+lane_signoff = "build/signoff/lane"
+
 [files]
 synth = "build/scu/synth.v"
 odb = "build/scu/final.odb"
-gds = "build/scu/final.gds"
+gds = "build/scu/views/keatite_scu.gds"
+
+# The filled stream of the whole die, as handed off
+[decks]
+density = true
 
 [[mode]]
 name = "func"
@@ -29,9 +37,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "scu_lane"
 lef = "build/lane/views/scu_lane.lef"
-gds = "build/lane/final.gds"
+gds = "build/lane/views/scu_lane.gds"
 lib = { slow = "build/lane/views/scu_lane_slow.lib", typical = "build/lane/views/scu_lane_typ.lib", fast = "build/lane/views/scu_lane_fast.lib" }
-report = "build/signoff/lane/report.json"
+report = "$lane_signoff/report.json"
 
 # Scan ports stand in the RTL; chains are stitched in the layout
 [[inserted]]
