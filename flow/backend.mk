@@ -96,11 +96,11 @@ lane-fill: $(LANE)/views/scu_lane.gds
 $(LANE)/fill.stamp: $(LANE)/final.gds $(LANE)/fill_nets.txt $(SCU)/final.odb FORCE
 	@$(STAMP) $@ "parent_layers=TopMetal2" $< $(LANE)/fill_nets.txt $(LANE)/final.def $(LANE_LEFS) \
 	  $(SCU)/final.def $(SCU_LEFS) flow/fill.py
+LANE_FILL = -rd in_file=$(LANE)/final.gds -rd top_name=scu_lane -rd def_file=$(LANE)/final.def -rd "lefs=$(LANE_LEFS)" \
+  -rd parent_def=$(SCU)/final.def -rd "parent_lefs=$(SCU_LEFS)" -rd parent_layers=TopMetal2
 $(LANE)/views/scu_lane.gds: $(LANE)/fill.stamp
 	@mkdir -p $(@D)
-	@$(RUN) fill $(LANE)/logs/fill.log klayout -b -r flow/fill.py -rd in_file=$(LANE)/final.gds -rd out_file=$@ \
-	  -rd top_name=scu_lane -rd def_file=$(LANE)/final.def -rd "lefs=$(LANE_LEFS)" -rd nets=$(LANE)/fill_nets.txt \
-	  -rd parent_def=$(SCU)/final.def -rd "parent_lefs=$(SCU_LEFS)" -rd parent_layers=TopMetal2
+	@$(RUN) fill $(LANE)/logs/fill.log klayout -b -r flow/fill.py $(LANE_FILL) -rd nets=$(LANE)/fill_nets.txt -rd out_file=$@
 
 $(LANE)/layout.png: $(LANE)/final.gds flow/picture.py
 	@$(RUN) picture $(LANE)/logs/picture.log klayout -zz -r flow/picture.py -rd gds_file=$< -rd png_file=$@

@@ -11,7 +11,8 @@ lane-views: $(LANE)/views/scu_lane.gds $(LANE)/views/timing/summary.txt $(LANE)/
 scu-views: $(SCU)/views/keatite_scu.gds $(SCU)/views/timing/summary.txt $(SCU)/views/pin_table.rst
 views: views-index
 signoff: views-chains
-own-checks-selftest: chains-selftest
+own-checks: fill-timing
+own-checks-selftest: chains-selftest fill-timing-selftest
 
 # ---------------------------------------------------------------------------
 # Timing of every mode, from the final database and its own SPEF, one corner a session
@@ -34,6 +35,54 @@ $(LANE)/views/timing/summary.txt: $(LANE)/views.done scripts/handoff_timing.tcl 
 
 $(SCU)/views/timing/summary.txt: $(SCU)/views.done $(LANE_VIEWS) scripts/handoff_timing.tcl scripts/timing_summary.awk
 	$(call timing_results,$(SCU_ENV) LEVEL=scu,$(SCU))
+
+# ---------------------------------------------------------------------------
+# Timing with the fill extracted
+
+# Usage: $(call fill_timing,ENVIRONMENT,LEVEL,GDS,DESIGN)
+# Only the GDS's top cell is taken, so at the top the lanes stand as in the top's own timing, by their Liberty.
+FILL_TIMING = $(HANDOFF)/fill_timing
+define fill_timing
+	@mkdir -p $(FILL_TIMING)/$(2)
+	@$(RUN) fill-boxes $(FILL_TIMING)/$(2)/boxes.log klayout -b -r scripts/fill_boxes.py \
+	  -rd gds_file=$(3) -rd top_name=$(4) -rd out_file=$(FILL_TIMING)/$(2)/boxes.txt
+	@for kind in plain fill; do for corner in $(HANDOFF_CORNERS); do \
+	  $(1) CORNER=$$corner THREADS=$(HANDOFF_THREADS) FILL_KIND=$$kind FILL_BOXES=$(FILL_TIMING)/$(2)/boxes.txt \
+	    FILL_OUT=$(FILL_TIMING)/$(2) $(RUN) fill-parasitics $(FILL_TIMING)/$(2)/parasitics_$${kind}_$$corner.log \
+	    $(HANDOFF_OPENROAD) scripts/fill_parasitics.tcl || exit 1; \
+	done; done
+	@for kind in plain fill; do for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(1) MODE=$$mode CORNER=$$corner THREADS=$(HANDOFF_THREADS) TIMING_OUT=$(FILL_TIMING)/$(2)/$$kind \
+	    TIMING_SPEF=$(FILL_TIMING)/$(2)/$(4)_$${kind}_$$corner.spef \
+	    $(RUN) timing $(FILL_TIMING)/$(2)/timing_$${kind}_$${mode}_$$corner.log $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl || exit 1; \
+	  sed -n 's/^timing: RESULT //p' $(FILL_TIMING)/$(2)/timing_$${kind}_$${mode}_$$corner.log >> $(FILL_TIMING)/$$kind.txt; \
+	done; done; done
+endef
+
+# Time every mode of both levels on their own extraction and on one with the fill as grounded metal
+.PHONY: fill-timing fill-timing-selftest
+fill-timing: $(LANE)/views/scu_lane.gds $(SCU)/views/keatite_scu.gds
+	@rm -f $(FILL_TIMING)/plain.txt $(FILL_TIMING)/fill.txt
+	$(call fill_timing,$(LANE_ENV) LEVEL=lane,lane,$(LANE)/views/scu_lane.gds,scu_lane)
+	$(call fill_timing,$(SCU_ENV) LEVEL=scu,scu,$(SCU)/views/keatite_scu.gds,keatite_scu)
+	@python3 scripts/fill_timing.py --plain $(FILL_TIMING)/plain.txt --fill $(FILL_TIMING)/fill.txt \
+	  --expected $(words $(foreach level,lane scu,$(foreach mode,$(MODES),$(HANDOFF_CORNERS)))) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef lane $(FILL_TIMING)/lane/scu_lane_plain_$(corner).spef $(FILL_TIMING)/lane/scu_lane_fill_$(corner).spef) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef scu $(FILL_TIMING)/scu/keatite_scu_plain_$(corner).spef $(FILL_TIMING)/scu/keatite_scu_fill_$(corner).spef) \
+	  --out $(FILL_TIMING)/summary.txt
+
+# Show that the check fails on the lane filled without its keep-out round the near-critical nets
+fill-timing-selftest: FILL_TIMING = $(HANDOFF)/selftest/fill_timing
+fill-timing-selftest: $(LANE)/views/scu_lane.gds
+	@mkdir -p $(FILL_TIMING)
+	@rm -f $(FILL_TIMING)/plain.txt $(FILL_TIMING)/fill.txt
+	@: > $(FILL_TIMING)/no_nets.txt
+	@$(RUN) fill $(FILL_TIMING)/fill.log klayout -b -r flow/fill.py $(LANE_FILL) \
+	  -rd nets=$(FILL_TIMING)/no_nets.txt -rd out_file=$(FILL_TIMING)/scu_lane.gds
+	$(call fill_timing,$(LANE_ENV) LEVEL=lane,lane,$(FILL_TIMING)/scu_lane.gds,scu_lane)
+	@scripts/expect_failure.sh $(FILL_TIMING)/summary.log "endpoints" \
+	  python3 scripts/fill_timing.py --plain $(FILL_TIMING)/plain.txt --fill $(FILL_TIMING)/fill.txt \
+	  --expected $(words $(foreach mode,$(MODES),$(HANDOFF_CORNERS))) --out $(FILL_TIMING)/summary.txt
 
 # ---------------------------------------------------------------------------
 # Pin tables

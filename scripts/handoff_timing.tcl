@@ -8,8 +8,11 @@ set corner $::env(CORNER)
 set reports $::env(TIMING_OUT)
 file mkdir $reports
 
-# Read the final database with its own extraction at this corner
+# Read the final database with its own extraction at this corner, or with another one that TIMING_SPEF names
 set spef $out/views/${design}_$corner.spef
+if {[info exists ::env(TIMING_SPEF)]} {
+  set spef $::env(TIMING_SPEF)
+}
 foreach file [list $out/final.odb $spef] {
   if {![file exists $file]} {
     puts "timing: FAIL missing $file"
