@@ -21,7 +21,7 @@ signoff: lane-final lane-views scu-final scu-views
 	echo "signoff: lane"; $(SIGNOFF) run signoff/lane.toml || status=1; \
 	echo "signoff: top"; $(SIGNOFF) run signoff/scu.toml || status=1; \
 	echo "signoff: own checks"; $(MAKE) --no-print-directory -k own-checks || status=1; \
-	echo "signoff: hand-off drop results and index"; $(MAKE) --no-print-directory views-ir views-index || status=1; \
+	echo "signoff: hand-off drop results, index and GDS checksums"; $(MAKE) --no-print-directory views-ir views-index gds-checksums || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; exit 1; fi; \
 	echo "signoff: PASS, both levels and every own check"
 

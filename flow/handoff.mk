@@ -5,14 +5,14 @@ HANDOFF_THREADS ?= 2
 HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_CORNERS := slow fast
 
-.PHONY: views-chains views-ir views-index chains-selftest
+.PHONY: views-chains views-ir views-index chains-selftest gds-checksums gds-checksums-selftest
 
 lane-views: $(LANE)/views/scu_lane.gds $(LANE)/views/timing/summary.txt $(LANE)/views/pin_table.rst
 scu-views: $(SCU)/views/keatite_scu.gds $(SCU)/views/timing/summary.txt $(SCU)/views/pin_table.rst
 views: views-index
 signoff: views-chains
 own-checks: fill-timing
-own-checks-selftest: chains-selftest fill-timing-selftest
+own-checks-selftest: chains-selftest gds-checksums-selftest fill-timing-selftest
 
 # ---------------------------------------------------------------------------
 # Timing of every mode, from the final database and its own SPEF, one corner a session
@@ -114,6 +114,24 @@ chains-selftest: $(LANE)/views.done $(SCU)/views.done
 	@sed -f tests/cases/chain_definitions_swapped.sed $(LANE)/views/chains.txt > $(HANDOFF)/selftest/lane_chains.txt
 	@scripts/expect_failure.sh $(HANDOFF)/selftest/chains.log "order" \
 	  python3 scripts/chain_definitions.py --lane-chains $(HANDOFF)/selftest/lane_chains.txt $(CHAIN_NETLISTS) --out $(HANDOFF)/selftest
+
+# ---------------------------------------------------------------------------
+# Checksums of the handed-off GDS
+
+# Write the SHA-256 of each level's filled stream once it equals the file that the level's sign-off read
+GDS_CHECKSUMS = --level $(LANE)/views/scu_lane.gds $(LANE_SIGNOFF)/report.json \
+  --level $(SCU)/views/keatite_scu.gds $(SCU_SIGNOFF)/report.json
+gds-checksums:
+	@python3 scripts/gds_checksums.py $(GDS_CHECKSUMS) --out $(HANDOFF)/gds.sha256
+	@cat $(HANDOFF)/gds.sha256
+
+# Show that it fails on a lane report with another checksum, and on a report that never read the top's GDS
+gds-checksums-selftest:
+	@mkdir -p $(HANDOFF)/selftest
+	@sed -f tests/cases/gds_checksums_other.sed $(LANE_SIGNOFF)/report.json > $(HANDOFF)/selftest/report.json
+	@scripts/expect_failure.sh $(HANDOFF)/selftest/gds_checksums.log "differs unread" \
+	  python3 scripts/gds_checksums.py --level $(LANE)/views/scu_lane.gds $(HANDOFF)/selftest/report.json \
+	  --level $(SCU)/views/keatite_scu.gds $(LANE_SIGNOFF)/report.json --out $(HANDOFF)/selftest/gds.sha256
 
 # ---------------------------------------------------------------------------
 # Static IR and the index
