@@ -17,7 +17,7 @@ You run the back end from the repository root:
 .. code-block:: sh
 
    make lane-final lane-views     # lane to GDS, picture and views
-   make scu-final scu-views       # top, once the lane's views exist
+   make scu-final scu-views       # top, once the lane's views exist, and both filled streams
    make backend                   # both levels
    make views                     # the hand-off views of both levels
 
@@ -47,7 +47,9 @@ eco        ``eco.odb``         timing repair on extracted parasitics, then
 final      ``final.odb``       database, DEF, netlist, SPEF of each corner,
                                timing on the extracted layout
 gds        ``final.gds``       KLayout stream with the kit's cell and SRAM
-                               layouts (and the lane's, at the top)
+                               layouts (and the filled lane, at the top)
+fill       ``views/*.gds``     fill in the level's top cell, the stream that
+                               sign-off reads and that is handed off
 views      ``views/``          abstract, Liberty of each corner, netlist,
                                SDC of each mode
 =========  ==================  =============================================
@@ -298,6 +300,44 @@ clock that has no limit. Note that it is the only check of the limit.
 Sign-off's electrical check reads it, but its timer flags no pin against a
 clock-path limit (the closed lane passes at 0.5 ns, and the timer reports
 nothing even at 0.01 ns), and the flow's repair does not see it either.
+
+GDS and fill
+------------
+
+Sign-off reads the filled stream of each level (``build/lane/views/scu_lane.gds``
+and ``build/scu/views/keatite_scu.gds``) with the kit's density rules on, and
+the same files are handed off. ``flow/fill.py`` adds the fill as plain shapes
+in the level's own top cell. It cuts the free area of each layer into pieces
+on a fixed grid and keeps every piece that meets the fill rules:
+
+==============  ==========  ========  ====================  ==============
+Layer           Pitch (um)  Gap (um)  Distance from the     Lane density,
+                                      layer's shapes (um)   run 021
+==============  ==========  ========  ====================  ==============
+Activ           5.0         1.6       0.42                  37.8%
+Metal1, Metal3  5.5         0.5       0.5                   46.3%, 38.1%
+Metal2          5.5         0.5       0.42                  36.6%
+Metal4, Metal5  6.0         1.0, 2.0  1.0                   44.6%, 40.0%
+TopMetal1, 2    13.05       3.05      3.05                  34.6%, 29.3%
+==============  ==========  ========  ====================  ==============
+
+Activ fill stays off every cell with devices, and GatPoly is not filled,
+because the cells give 18.5% against the 15% minimum. Metal fill keeps 3 um
+from the wires of every net on a setup path within 0.3 ns of failing at the
+slow corner, in any mode, and 2 um from their footprint on the layers above
+and below. ``flow/fill_nets.tcl`` lists those nets from the final database
+and its extraction. With this keep-out the fill costs the top at most
+0.017 ns of setup slack and the lane none (see *Integration notes*, Fill and
+timing).
+
+The top's chip grid crosses every lane on TopMetal2, which the lane's LEF
+leaves free. The lane's TopMetal2 fill, which the lane needs for its own
+25% minimum, therefore keeps clear of the top's straps as the top's routed
+DEF places them over the four lanes, so the lane's fill stage waits for the
+top's final database. The top streams the filled lane, fills its own areas
+up to TopMetal1 and adds TopMetal2 fill over the whole die. Both the stream
+and the fill are written without time stamps, so a rerun gives the same bytes
+and the stages after them rerun only when the layout changes.
 
 Settings by stage
 -----------------

@@ -56,8 +56,11 @@ views        ``flow/abstract.tcl``        ``views/``           lane ``place.odb`
 ===========  ===========================  ===================  ===========================
 
 The level's settings are in ``flow/lane.tcl`` and ``flow/scu.tcl``, and the
-kit's views are read by ``flow/kit.tcl``. Clock tree synthesis, routing and GDS
-follow ``place.odb`` as further stages of the same form.
+kit's views are read by ``flow/kit.tcl``. Clock tree synthesis, routing, GDS
+and fill follow ``place.odb`` as further stages of the same form (see *Back
+end*). The GDS that sign-off reads and that is handed off is each level's
+filled stream, ``build/LEVEL/views/DESIGN.gds``, which the back end writes on
+its way to sign-off.
 
 Synthesis
 ~~~~~~~~~

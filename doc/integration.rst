@@ -322,8 +322,9 @@ build folders, and ``HANDOFF=...`` moves the views of the whole unit.
 =================================  ==================================================
 View                               Where
 =================================  ==================================================
-GDS with metal and active fill     ``build/lane/views/scu_lane.gds``,
-                                   ``build/scu/views/keatite_scu.gds``
+GDS with metal and active fill,    ``build/lane/views/scu_lane.gds``,
+as signed off                      ``build/scu/views/keatite_scu.gds``
+SHA-256 of both GDS files          ``build/views/gds.sha256``
 LEF abstract                       ``build/LEVEL/views/DESIGN.lef``
 Liberty, one corner a file         ``build/LEVEL/views/DESIGN_CORNER.lib``
                                    (``slow``, ``typ``, ``fast``)
@@ -344,9 +345,14 @@ Index of all of the above          ``build/views/index.md``
 ``LEVEL`` is ``lane`` or ``scu`` and ``DESIGN`` is ``scu_lane`` or
 ``keatite_scu``. The Liberty of each corner is written in a session that
 loads only that corner, so the fast view never takes the slow
-clock-to-output. The GDS views are the routed streams filled with the kit's
-fill decks. The top's stream already holds the lane's layout, so the top is
-filled as a whole.
+clock-to-output. The GDS views are the filled streams that sign-off's DRC,
+density and LVS read (see *Back end*, GDS and fill). The top's stream holds the
+filled lane that the lane's own sign-off read, and the top's fill is added
+round it. ``make gds-checksums`` writes the SHA-256 of both files to
+``build/views/gds.sha256`` and fails unless each equals the checksum that its
+level's sign-off recorded for the file it read (``LANE_SIGNOFF=...`` and
+``SCU_SIGNOFF=...`` name other sign-off folders). ``make signoff`` runs it at
+the end.
 
 Chain definitions
 ~~~~~~~~~~~~~~~~~
@@ -400,6 +406,37 @@ timing of the same layouts, which is the reference, differs by up to
 hold +0.050 ns at slow and +0.007 ns at fast in shift and capture (``pwdata``
 into the APB bridge's ``held_wdata``).
 
+Fill and timing
+~~~~~~~~~~~~~~~
+
+Sign-off's timing, the SPEF views and the lanes' Liberty views are all
+extracted without fill. ``make fill-timing`` estimates what the fill adds. It
+draws each level's fill into a copy of its final database as one grounded
+net, extracts it with the kit's OpenRCX rules at sign-off's spread (1.12 at
+slow, 0.88 at fast) and times every mode on both extractions with the
+hand-off timing script. At the top only the top's own fill is drawn, and the
+lanes stand as their Liberty views, as in the top's own timing. Floating fill
+couples to a wire only in series with its own capacitance to the layers round
+it, so the grounded fill overstates the effect, and the figures below are an
+upper estimate. They come from run 021, in ns.
+
+=====  =========================  ============  =========
+Level  Check                      Without fill  With fill
+=====  =========================  ============  =========
+lane   setup, slow, every mode    +0.002        +0.003
+lane   hold, fast, every mode     +0.057        +0.057
+top    setup, slow, every mode    +0.051        +0.034
+top    hold, fast, func           +0.042        +0.042
+top    hold, fast, test modes     +0.006        +0.017
+=====  =========================  ============  =========
+
+Summed over all nets, the fill adds 7.2% to the lane's capacitance and 10.0%
+to the top's. The near-critical nets gain far less, because the fill keeps
+3 um from their wires and 2 um from their footprint on the layers next to
+them. The check fails if any endpoint fails with the fill, and
+``make fill-timing-selftest`` shows that it fails on the lane filled without
+that keep-out.
+
 Known limits and open items
 ---------------------------
 
@@ -425,8 +462,15 @@ and four-state). What remains thin or unchecked is listed here.
   controller, the branch gate enables, the clock switch's own flip-flops and
   the synchronizers on the free ``clk``) are plain flip-flops in no chain.
   They are not tested by scan.
-* The filled GDS views have not been checked by DRC here. Sign-off's DRC
-  reads the routed streams before fill, so you must check the filled views
-  (or fill at chip level instead).
+* Runs 015 and 020 signed off the streams before fill. The filled streams of
+  the same layouts passed sign-off's drc (with density) and lvs in run 021,
+  but no whole sign-off run has read them yet, so the top's ``levels`` check
+  has not been run on them.
+* The timing figures of this guide and of sign-off leave out the fill. Its
+  effect is estimated in `Fill and timing`_ with the fill held at ground, and
+  costs the top's setup up to 0.017 ns.
+* The lane's TopMetal2 fill keeps clear of the top's chip grid as the top's
+  routed DEF draws it, so a new top grid needs a new lane fill and a new
+  lane sign-off.
 * The IR results assume ideal supplies at the five TopMetal2 taps a rail
   (see `Power`_).

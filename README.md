@@ -104,17 +104,21 @@ also runs the mutant proofs and their failing case. It took 6 min 26 s
 in a clean clone on 15 cores, beside a 6-thread build (commit e988c0b).
 
 `make signoff` builds both levels from a clean checkout to GDS (synthesis,
-floorplan, grid, placement, scan stitching, clock tree, routing, ECO, fill,
-GDS, views), runs `signoff run` whole on the lane and then on the top, and then
-the project's own checks (`make own-checks`): flat timing across the levels,
+floorplan, grid, placement, scan stitching, clock tree, routing, ECO, GDS,
+metal and active fill, views), runs `signoff run` whole on the lane and then on
+the top, each on its filled GDS with the kit's density rules, and then the
+project's own checks (`make own-checks`): flat timing across the levels,
 branch windows, clock slew, hold buffer area, the scan shift simulation, the
-shift-mode IR drop, the floorplan check of the final layouts and the
-four-state check of the final netlists, and collects the hand-off results.
+shift-mode IR drop, the floorplan check of the final layouts, the four-state
+check of the final netlists and the timing of both levels with their fill
+extracted. It then collects the hand-off results and writes the SHA-256 of
+both GDS files, held to the files that sign-off read, to `build/views/gds.sha256`
+(`make gds-checksums`).
 It needs no variable set by hand. At 6 threads the lane takes about 45
 minutes, the top about 25, and the two sign-off runs and the own checks about
-30 more. `make views` writes the hand-off views (filled GDS, LEF, Liberty,
-netlist, SPEF, SDC, chain definitions, timing by mode and pin tables) under
-`build/`. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
+30 more. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
+SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
+the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
 settings.
 
 The project needs these tools on the path: `signoff` (the sign-off command,
