@@ -262,3 +262,14 @@ area in um2.
      - 0
      - 133,772
      - 020-top-release
+   * - 021
+     - both
+     - 7bc46d7
+     - drc and lvs with density on the filled streams (both pass, SIGNOFF PARTIAL)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 021-filled-streams
