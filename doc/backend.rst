@@ -322,10 +322,10 @@ TopMetal1, 2    13.05       3.05      3.05                  34.6%, 29.3%
 ==============  ==========  ========  ====================  ==============
 
 Activ fill stays off every cell with devices, and GatPoly is not filled,
-because the cells give 18.5% against the 15% minimum. Metal fill keeps 3 um
-from the wires of every net on a setup path within 0.3 ns of failing at the
-slow corner, in any mode, and 2 um from their footprint on the layers above
-and below. ``flow/fill_nets.tcl`` lists those nets from the final database
+because the cells give 18.5% in the lane and 17.2% over the die, against the
+15% minimum. Metal fill keeps 3 um from the wires of every net on a setup
+path within 0.3 ns of failing at the slow corner, in any mode, and 2 um from
+their footprint on the layers above and below. ``flow/fill_nets.tcl`` lists those nets from the final database
 and its extraction. With this keep-out the fill costs the top at most
 0.017 ns of setup slack and the lane none (see *Integration notes*, Fill and
 timing).
