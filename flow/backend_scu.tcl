@@ -29,7 +29,7 @@ set test_mode_setup_margin 0.5
 # Hold in the test modes gets no repair after the tree, so it starts with room for what routing takes
 # At the functional margin, pwdata into the APB bridge's held write data ended at +0.007 ns at fast (run 020),
 # and at 0.1 ns at +0.024 ns. At 0.2 ns it ended at +0.118 ns, but the scan paths took 641 hold cells, 7.37% of
-# the top's cell area against the 8% limit (run 022).
+# the top's cell area against the 8% limit (run 025).
 set test_mode_hold_margin 0.1
 set hold_margin 0.03
 
@@ -38,6 +38,7 @@ set signal_layers Metal2-TopMetal1
 # The lane's values: lower ones let global route pass a centre that detailed routing could not finish
 set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.2 Metal5 0.1 TopMetal1 0.1}
 set antenna_diode sg13g2_antennanp
+set antenna_split_buffer sg13g2_buf_2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set stage_setup_floors {grt -0.5 final -0.1}
 set route_setup_floor -0.15

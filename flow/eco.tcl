@@ -117,6 +117,73 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
+# Split each net that the diodes could not mend with a buffer halfway to its violating gate
+# A diode placed beside the gate helps only if the router joins it below the long layer. On the top, six diodes
+# beside an APB register were joined on Metal3 while its 330 um Metal2 run still broke the rule (run 025).
+proc antenna_violations {report} {
+  set stream [open $report]
+  set net ""
+  set pin ""
+  set found {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
+      dict set found [list $net $pin] 1
+    }
+  }
+  close $stream
+  return [dict keys $found]
+}
+proc find_iterm {name} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name in the antenna report"
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+set antenna_report $out/reports/eco_antennas.rpt
+set violations [antenna_violations $antenna_report]
+if {[llength $violations]} {
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  global_route -start_incremental
+  set split 0
+  foreach violation $violations {
+    lassign $violation net_name pin_name
+    set load [find_iterm $pin_name]
+    set driver [[$load getNet] getFirstOutput]
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $antenna_split_buffer -net [[$load getNet] getName] \
+      -load_pins [get_pins [string map {\\ ""} $pin_name]] -location [list $x $y] \
+      -buffer_name antenna_split_$split -net_name antenna_split_${split}_net
+    puts [format "eco: %s split halfway to %s, at %.1f %.1f um" $net_name $pin_name $x $y]
+    incr split
+  }
+  detailed_placement {*}$placement_options
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_antenna_split.rpt
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+  check_antennas -report_file $antenna_report
+  if {[llength [antenna_violations $antenna_report]]} {
+    error "eco: antenna violations remain after the split, see $antenna_report"
+  }
+}
+
 # Count the router's markers
 set markers 0
 if {[file exists $out/reports/eco_drc.rpt]} {

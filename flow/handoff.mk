@@ -1,30 +1,19 @@
-# Hand-off: filled GDS, timing by mode, pin tables, unit scan chains, static IR and the index
+# Hand-off: timing by mode, pin tables, unit scan chains, static IR and the index
 
 HANDOFF ?= build/views
 HANDOFF_THREADS ?= 2
 HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_CORNERS := slow typ fast
-KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_CORNERS := slow fast
 
-.PHONY: views-chains views-ir views-index chains-selftest timing-summary-selftest
+.PHONY: views-chains views-ir views-index chains-selftest timing-summary-selftest gds-checksums gds-checksums-selftest
 
 lane-views: $(LANE)/views/scu_lane.gds $(LANE)/views/timing/summary.txt $(LANE)/views/pin_table.rst
 scu-views: $(SCU)/views/keatite_scu.gds $(SCU)/views/timing/summary.txt $(SCU)/views/pin_table.rst
 views: views-index
 signoff: views-chains
-own-checks-selftest: chains-selftest timing-summary-selftest
-
-# ---------------------------------------------------------------------------
-# Filled GDS
-
-# Fill each level's stream with the kit's decks; the top's stream already holds the lane's
-$(LANE)/views/scu_lane.gds: $(LANE)/final.gds scripts/handoff_fill.py
-	@KLAYOUT_PATH=$(KIT_KLAYOUT) $(RUN) fill $(LANE)/logs/fill.log \
-	  klayout -n sg13g2 -zz -r scripts/handoff_fill.py -rd output_file=$@ $<
-
-$(SCU)/views/keatite_scu.gds: $(SCU)/final.gds scripts/handoff_fill.py
-	@KLAYOUT_PATH=$(KIT_KLAYOUT) $(RUN) fill $(SCU)/logs/fill.log \
-	  klayout -n sg13g2 -zz -r scripts/handoff_fill.py -rd output_file=$@ $<
+own-checks: fill-timing
+own-checks-selftest: chains-selftest timing-summary-selftest gds-checksums-selftest fill-timing-selftest
 
 # ---------------------------------------------------------------------------
 # Timing of every mode at sign-off's corners, one corner a session, each extracting the final database afresh
@@ -52,6 +41,54 @@ $(SCU)/views/timing/summary.txt: $(SCU)/views.done $(LANE_VIEWS) scripts/handoff
 timing-summary-selftest:
 	@scripts/expect_failure.sh $(HANDOFF)/selftest/timing_summary.log "duplicate number results" \
 	  awk -v expected=$(words $(foreach mode,$(MODES),$(HANDOFF_CORNERS))) -f scripts/timing_summary.awk tests/cases/timing_results_repeated.txt
+
+# ---------------------------------------------------------------------------
+# Timing with the fill extracted
+
+# Usage: $(call fill_timing,ENVIRONMENT,LEVEL,GDS,DESIGN)
+# Only the GDS's top cell is taken, so at the top the lanes stand as in the top's own timing, by their Liberty.
+FILL_TIMING = $(HANDOFF)/fill_timing
+define fill_timing
+	@mkdir -p $(FILL_TIMING)/$(2)
+	@$(RUN) fill-boxes $(FILL_TIMING)/$(2)/boxes.log klayout -b -r scripts/fill_boxes.py \
+	  -rd gds_file=$(3) -rd top_name=$(4) -rd out_file=$(FILL_TIMING)/$(2)/boxes.txt
+	@for kind in plain fill; do for corner in $(FILL_CORNERS); do \
+	  $(1) CORNER=$$corner THREADS=$(HANDOFF_THREADS) FILL_KIND=$$kind FILL_BOXES=$(FILL_TIMING)/$(2)/boxes.txt \
+	    FILL_OUT=$(FILL_TIMING)/$(2) $(RUN) fill-parasitics $(FILL_TIMING)/$(2)/parasitics_$${kind}_$$corner.log \
+	    $(HANDOFF_OPENROAD) scripts/fill_parasitics.tcl || exit 1; \
+	done; done
+	@for kind in plain fill; do for mode in $(MODES); do for corner in $(FILL_CORNERS); do \
+	  $(1) MODE=$$mode CORNER=$$corner THREADS=$(HANDOFF_THREADS) TIMING_OUT=$(FILL_TIMING)/$(2)/$$kind \
+	    TIMING_SPEF=$(FILL_TIMING)/$(2)/$(4)_$${kind}_$$corner.spef \
+	    $(RUN) timing $(FILL_TIMING)/$(2)/timing_$${kind}_$${mode}_$$corner.log $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl || exit 1; \
+	  sed -n 's/^timing: RESULT //p' $(FILL_TIMING)/$(2)/timing_$${kind}_$${mode}_$$corner.log >> $(FILL_TIMING)/$$kind.txt; \
+	done; done; done
+endef
+
+# Time every mode of both levels on their own extraction and on one with the fill as grounded metal
+.PHONY: fill-timing fill-timing-selftest
+fill-timing: $(LANE)/views/scu_lane.gds $(SCU)/views/keatite_scu.gds
+	@rm -f $(FILL_TIMING)/plain.txt $(FILL_TIMING)/fill.txt
+	$(call fill_timing,$(LANE_ENV) LEVEL=lane,lane,$(LANE)/views/scu_lane.gds,scu_lane)
+	$(call fill_timing,$(SCU_ENV) LEVEL=scu,scu,$(SCU)/views/keatite_scu.gds,keatite_scu)
+	@python3 scripts/fill_timing.py --plain $(FILL_TIMING)/plain.txt --fill $(FILL_TIMING)/fill.txt \
+	  --expected $(words $(foreach level,lane scu,$(foreach mode,$(MODES),$(FILL_CORNERS)))) \
+	  $(foreach corner,$(FILL_CORNERS),--spef lane $(FILL_TIMING)/lane/scu_lane_plain_$(corner).spef $(FILL_TIMING)/lane/scu_lane_fill_$(corner).spef) \
+	  $(foreach corner,$(FILL_CORNERS),--spef scu $(FILL_TIMING)/scu/keatite_scu_plain_$(corner).spef $(FILL_TIMING)/scu/keatite_scu_fill_$(corner).spef) \
+	  --out $(FILL_TIMING)/summary.txt
+
+# Show that the check fails on the lane filled without its keep-out round the near-critical nets
+fill-timing-selftest: FILL_TIMING = $(HANDOFF)/selftest/fill_timing
+fill-timing-selftest: $(LANE)/views/scu_lane.gds
+	@mkdir -p $(FILL_TIMING)
+	@rm -f $(FILL_TIMING)/plain.txt $(FILL_TIMING)/fill.txt
+	@: > $(FILL_TIMING)/no_nets.txt
+	@$(RUN) fill $(FILL_TIMING)/fill.log klayout -b -r flow/fill.py $(LANE_FILL) \
+	  -rd nets=$(FILL_TIMING)/no_nets.txt -rd out_file=$(FILL_TIMING)/scu_lane.gds
+	$(call fill_timing,$(LANE_ENV) LEVEL=lane,lane,$(FILL_TIMING)/scu_lane.gds,scu_lane)
+	@scripts/expect_failure.sh $(FILL_TIMING)/summary.log "endpoints" \
+	  python3 scripts/fill_timing.py --plain $(FILL_TIMING)/plain.txt --fill $(FILL_TIMING)/fill.txt \
+	  --expected $(words $(foreach mode,$(MODES),$(FILL_CORNERS))) --out $(FILL_TIMING)/summary.txt
 
 # ---------------------------------------------------------------------------
 # Pin tables
@@ -83,6 +120,24 @@ chains-selftest: $(LANE)/views.done $(SCU)/views.done
 	@sed -f tests/cases/chain_definitions_swapped.sed $(LANE)/views/chains.txt > $(HANDOFF)/selftest/lane_chains.txt
 	@scripts/expect_failure.sh $(HANDOFF)/selftest/chains.log "order" \
 	  python3 scripts/chain_definitions.py --lane-chains $(HANDOFF)/selftest/lane_chains.txt $(CHAIN_NETLISTS) --out $(HANDOFF)/selftest
+
+# ---------------------------------------------------------------------------
+# Checksums of the handed-off GDS
+
+# Write the SHA-256 of each level's filled stream once it equals the file that the level's sign-off read
+GDS_CHECKSUMS = --level $(LANE)/views/scu_lane.gds $(LANE_SIGNOFF)/report.json \
+  --level $(SCU)/views/keatite_scu.gds $(SCU_SIGNOFF)/report.json
+gds-checksums:
+	@python3 scripts/gds_checksums.py $(GDS_CHECKSUMS) --out $(HANDOFF)/gds.sha256
+	@cat $(HANDOFF)/gds.sha256
+
+# Show that it fails on a lane report with another checksum, and on a report that never read the top's GDS
+gds-checksums-selftest:
+	@mkdir -p $(HANDOFF)/selftest
+	@sed -f tests/cases/gds_checksums_other.sed $(LANE_SIGNOFF)/report.json > $(HANDOFF)/selftest/report.json
+	@scripts/expect_failure.sh $(HANDOFF)/selftest/gds_checksums.log "differs unread" \
+	  python3 scripts/gds_checksums.py --level $(LANE)/views/scu_lane.gds $(HANDOFF)/selftest/report.json \
+	  --level $(SCU)/views/keatite_scu.gds $(LANE_SIGNOFF)/report.json --out $(HANDOFF)/selftest/gds.sha256
 
 # ---------------------------------------------------------------------------
 # Static IR and the index

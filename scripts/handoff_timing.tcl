@@ -17,21 +17,29 @@ if {![file exists $database]} {
 read_db $database
 
 # Extract afresh as sign-off does, at nominal resistance with the capacitance spread to the corner
-# The views' SPEF files scale resistance by the same factor, which took 13 ps off the lane's setup at slow.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# TIMING_SPEF names another extraction to time instead, such as one with the fill.
 set factors {slow 1.12 typ 1.0 fast 0.88}
 if {![dict exists $factors $corner]} {
   puts "timing: FAIL no capacitance factor for corner $corner"
   exit 1
 }
 set factor [dict get $factors $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-set spef $reports/${design}_$corner.spef
-write_spef $spef
+if {[info exists ::env(TIMING_SPEF)]} {
+  set spef $::env(TIMING_SPEF)
+  if {![file exists $spef]} {
+    puts "timing: FAIL missing $spef"
+    exit 1
+  }
+} else {
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  set spef $reports/${design}_$corner.spef
+  write_spef $spef
+}
 read_spef $spef
-puts "timing: extracted $spef, capacitance times $factor"
+puts "timing: read $spef"
 
 # Read the mode's constraints as sign-off does, with the built tree's latencies
 set ::clock_tree_built 1
