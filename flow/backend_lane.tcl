@@ -31,7 +31,6 @@ set signal_layers Metal2-Metal5
 # route sent read-mux nets up to five times their length around them.
 set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.2 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
-set antenna_split_buffer sg13g2_buf_2
 # Input port nets longer than this get a diode beside each gate, in um
 set guard_port_length 150.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -152,6 +152,9 @@ proc find_iterm {name} {
   }
   return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
+if {![info exists antenna_split_buffer]} {
+  set antenna_split_buffer sg13g2_buf_2
+}
 set antenna_report $out/reports/eco_antennas.rpt
 set violations [antenna_violations $antenna_report]
 if {[llength $violations]} {
