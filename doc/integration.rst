@@ -417,14 +417,13 @@ hold path in shift and capture is ``pwdata`` into the APB bridge's
 or unread, and ``make timing-summary-selftest`` shows it failing on a repeated
 session and an unread slack (``tests/cases/timing_results_repeated.txt``).
 
-Note that the SPEF files among the views, and the Liberty views and the final
-stage's log that are timed on them, come from the flow's own extraction,
-which differs from sign-off's. It multiplies the resistance by the same
-factor as the capacitance (1.12 at slow, 0.88 at fast), and the typical file
-holds the capacitance at 1/1.12 of nominal. Timed on those files, the lane's
-setup reads +0.002 ns at slow instead of +0.015 ns, and the top's +0.051 ns
-instead of +0.057 ns. Use the files in ``build/LEVEL/views/timing`` where
-you need sign-off's parasitics.
+The SPEF files among the views, and the Liberty views and the final stage's
+timing that read them, come from the same extraction: each corner in a session
+of its own, at nominal resistance with the capacitance scaled as above. Up to
+release 1.0 the final stage extracted the three corners in one session with
+the resistance scaled too, and OpenRCX carried each corner's factor into the
+next extraction, so those files differed from sign-off's (the lane's setup
+read +0.002 ns on them against +0.015 ns, run 023).
 
 Fill and timing
 ~~~~~~~~~~~~~~~
