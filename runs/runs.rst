@@ -262,6 +262,39 @@ area in um2.
      - 0
      - 133,772
      - 020-top-release
+   * - 021
+     - both
+     - 26b5bd7
+     - clean rebuild of release 1.0: lane SIGNOFF PASS, top SIGNOFF FAIL (output setup, slew, drop, record)
+     - -2.130
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 021-release-1.0-rebuild
+   * - 022
+     - scu
+     - f265cb3, e315469
+     - rebuilds from one commit, DEF identical at every stage; a rebuild perturbed at placement passes
+     - +0.050
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 141,683
+     - 022-top-repeatable
+   * - 023
+     - lane
+     - 3abcab9
+     - sign-off (SIGNOFF PASS), one corner an extraction session
+     - +0.013
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 203,126
+     - 023-lane-extraction
    * - 024
      - both
      - 7bc46d7
@@ -273,3 +306,14 @@ area in um2.
      - 0
      - \-
      - 024-filled-streams
+   * - 025
+     - scu
+     - e315469
+     - sign-off (SIGNOFF FAIL: antenna, crossing entry, record), own checks pass
+     - +0.050
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 141,683
+     - 025-top-candidate

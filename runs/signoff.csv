@@ -1,19 +1,19 @@
 name,figure,value
 lane,bench_capture_gbps,17.067
 lane,bench_phase_latency_cycles,7
-lane,cell_area_um2,203175
+lane,cell_area_um2,203126
 lane,core_area_um2,534363
 lane,die_area_um2,546933
 lane,excepted_endpoints,6420
 lane,exceptions,4
-lane,hold_slack_ns,0.05207
+lane,hold_slack_ns,0.051009
 lane,max_delays_ns,7.5
 lane,period_ns,7.5
-lane,power_mw,36.5587
-lane,setup_slack_ns,0.014816
+lane,power_mw,36.5553
+lane,setup_slack_ns,0.01255
 lane,synth_cells,7057
 lane,timed_endpoints,15036
-lane,wire_length_um,615492
+lane,wire_length_um,615436
 scu,bench_capture_gbps,17.067
 scu,bench_phase_latency_cycles,7
 scu,cell_area_um2,133772
