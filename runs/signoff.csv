@@ -16,16 +16,16 @@ lane,timed_endpoints,15036
 lane,wire_length_um,615436
 scu,bench_capture_gbps,17.067
 scu,bench_phase_latency_cycles,7
-scu,cell_area_um2,133772
+scu,cell_area_um2,134823
 scu,core_area_um2,2.89569e+06
 scu,die_area_um2,2.93476e+06
-scu,excepted_endpoints,3738
+scu,excepted_endpoints,3710
 scu,exceptions,12
-scu,hold_slack_ns,0.007318
+scu,hold_slack_ns,0.053715
 scu,max_delays_ns,7.5
 scu,period_ns,7.5
-scu,power_mw,157.426
-scu,setup_slack_ns,0.056776
+scu,power_mw,157.316
+scu,setup_slack_ns,0.090788
 scu,synth_cells,4724
 scu,timed_endpoints,10977
-scu,wire_length_um,743402
+scu,wire_length_um,722931
