@@ -10,7 +10,7 @@ window search, the phase tracking loop, the APB3 port, the scan clock
 controller and the loop trace; the lane partition (`scu_lane`, eight pins) is
 hardened once and placed four times.
 
-![The whole top, routed, run 020](runs/pictures/top-routed.png)
+![The whole top, routed, run 026](runs/pictures/top-routed.png)
 
 The picture shows the routed strip of 4,313 x 680 um: the corridor along the
 south edge, the four lanes with their trace SRAMs along their north edges, the
@@ -23,70 +23,114 @@ hook the block up.
 
 ## Targets and results
 
-Both levels pass their whole sign-off: the lane in run 015 and the top in run
-020, each `SIGNOFF PASS`. The figures come from commit 17e9184 and the runs
-named in each row, which are recorded in `runs/`. Figures marked "flow" come
-from the flow's own reports, not from sign-off.
+Both levels pass their whole sign-off on the layouts of release 1.0.1: the lane
+of run 023 and the top of run 026, each `SIGNOFF PASS`, and every own check
+passes on them. The figures come from the flow at commit 02d43ce and the runs
+named in each row, which are recorded in `runs/`. Two builds of that commit in
+clean clones gave the same layouts (see Release 1.0.1 below). Figures marked
+"flow" come from the flow's own reports, not from sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 17.0 Gb/s | 17.067 Gb/s | bench `workload`, run 020 |
-| Phase update to sample select | at most 8 cycles | 7 cycles | bench `track`, run 020 |
-| Bench runs | all pass | 12 of 12 on the RTL at both levels; 24 of 24 on the netlists of each level | runs 015 and 020 |
-| Coverage | 90% lines and branches | 100% of lines and branches | run 020 |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 27 of 30 and 20 of 20; the 5 survivors are proved unobservable (SymbiYosys, `make mutant-proofs`) | runs 015 and 020 |
-| Lane setup at slow, with OCV | met | +0.015 ns (capture SRAM read) | sign-off, run 015 |
-| Lane hold at slow and fast, func and shift | met | +0.162 ns slow, +0.052 ns fast, in func, shift and capture | sign-off, run 015 |
-| Top setup at slow, with OCV | met | +0.057 ns (loop trace SRAM read into `answer_data`), in func, shift and capture | sign-off, run 020 |
-| Top hold at slow and fast, func and shift | met | func +0.226 ns slow, +0.043 ns fast; shift and capture +0.050 ns slow, +0.007 ns fast | sign-off, run 020 |
-| Flat setup and hold across the levels | met | setup +0.015 ns at slow, hold +0.038 ns at fast, in func, shift and capture | own check, run 020 |
-| Lane port register skew | at most 0.5 ns | 0.117 ns at slow | sign-off, run 015 |
-| Top port register skew | at most 0.5 ns | 0.081 ns in func, 0.077 ns in shift and capture, at slow | sign-off, run 020 |
-| Branch skew, each shift branch | at most 0.8 ns, slow and fast | top 0.736 ns slow, 0.316 ns fast; lanes 0.682 to 0.689 ns slow, 0.296 to 0.300 ns fast (SRAM clock pins included) | own check, run 020 |
-| Branch spacing | edges at least 4 ns apart, windows apart | closest edges 6.747 ns apart at slow, 7.175 ns at fast, windows apart | own check, run 020 |
-| Clock-path slew | at most 0.5 ns, every mode and corner | worst 0.361 ns at slow, 0.122 ns at fast, every clock pin of both clocks in func, shift and capture | own check, run 020 |
-| Static drop, lane, functional workload | at most 0.5% | 0.167% on VDD, 0.105% on VSS | sign-off, run 015 |
-| Static drop, top, functional workload | at most 1.1% | 0.759% on VDD, 0.690% on VSS | sign-off, run 020 |
-| Static drop in sum at 1.25 times the workload | at most 2% | 1.157% (lane 0.209%, top 0.948%) | own check, run 020 |
-| Shift-mode drop at 1.25 times | at most 2% | 0.206% (lane 0.057%, top 0.149%) | own check, run 020 |
-| Hold buffer area | under 8% of cell area | lane 3.30%, top 1.25% | own check, run 020 |
-| Scan shift through every chain | all chains pass | all 8 unit chains (897 or 898 flops each) flush, capture exactly two pulses per branch in order, unload and reload intact | own check, run 020 |
-| Lane utilization at start | 54% | 53.1% (57.5% after placement) | floorplan check, run 015 |
-| Top centre utilization at start | 50% over logic block and loop band | 50.0% (55.2% after placement and repair) | floorplan check, run 020 |
-| Channels | at most 25 um | 20.16 um | floorplan check, run 020 |
-| Strip aspect | 5.5 to 6.5 | 6.34 to 1 | floorplan check, run 020 |
-| Die area | at most 3.0 mm2 | 2.935 mm2 (4,313.28 x 680.40 um) | sign-off, run 020 |
-| Cells, lane | twice the estimate | 7,057 at synthesis, 10,135 final | run 015 |
-| Cells, top's own | twice the estimate | 4,724 at synthesis, 8,763 final | run 020 |
-| DRC, LVS, antenna, equivalence | clean | clean at both levels | sign-off, runs 015 and 020 |
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks in run 015, 29 when `make signoff` reran it on the same layout | run 015 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | run 020 |
+| Throughput | at least 17.0 Gb/s | 17.067 Gb/s | bench `workload`, runs 023 and 026 |
+| Phase update to sample select | at most 8 cycles | 7 cycles | bench `track`, run 026 |
+| Bench runs | all pass | every bench run passes on the RTL at both levels; 24 of 24 on the netlists of each level | runs 023 and 026 |
+| Coverage | 90% lines and branches | 100% of lines and branches at both levels | runs 023 and 026 |
+| Mutants | 26 of 30, 14 of 20 control | lane 29 of 30 and 20 of 20, top 27 of 30 and 20 of 20; the survivors are proved unobservable (SymbiYosys, `make mutant-proofs`) | runs 023 and 026 |
+| Lane setup at slow, with OCV | met | +0.0126 ns (capture SRAM read into `trace_read_data`) | sign-off, run 023 |
+| Lane hold at slow and fast, func and shift | met | +0.164 ns slow, +0.051 ns fast, in func, shift and capture | sign-off, run 023 |
+| Top setup at slow, with OCV | met | +0.091 ns (loop trace SRAM read into `answer_data`), in func, shift and capture | sign-off, run 026 |
+| Top hold at slow and fast, func and shift | met | func +0.292 ns slow, +0.086 ns fast; shift and capture +0.271 ns slow, +0.054 ns fast | sign-off, run 026 |
+| Flat setup and hold across the levels | met | setup +0.013 ns at slow, hold +0.054 ns at fast | own check, run 026 |
+| Timing with the fill extracted | met | no endpoint fails; top setup +0.091 to +0.080 ns with the fill as grounded metal (an upper estimate) | own check, run 026 |
+| Lane port register skew | at most 0.5 ns | 0.117 ns at slow | sign-off, run 023 |
+| Top port register skew | at most 0.5 ns | 0.077 ns on `clk`, 0.037 ns on `pclk`, in func at slow | sign-off, run 026 |
+| Branch skew, each shift branch | at most 0.8 ns, slow and fast | top 0.610 ns slow, 0.298 ns fast; lanes 0 to 2 0.676 to 0.680 ns slow, 0.293 to 0.295 ns fast (SRAM clock pins included) | own check, run 026 |
+| Branch spacing | edges at least 4 ns apart, windows apart | closest edges 6.722 ns apart at slow, 7.110 ns at fast, windows apart | own check, run 026 |
+| Clock-path slew | at most 0.5 ns, every mode and corner | worst 0.305 ns at slow, 0.103 ns at fast, every clock pin of both clocks in func, shift and capture | own check, run 026 |
+| Static drop, lane, functional workload | at most 0.5% | 0.167% on VDD, 0.105% on VSS | sign-off, run 023 |
+| Static drop, top, functional workload | at most 1.1% | 0.687% on VDD, 0.654% on VSS | sign-off, run 026 |
+| Static drop in sum at 1.25 times the workload | at most 2% | 1.068% (lane 0.209%, top 0.859%) | own check, run 026 |
+| Shift-mode drop at 1.25 times | at most 2% | 0.235% (lane 0.057%, top 0.178%) | own check, run 026 |
+| Hold buffer area | under 8% of cell area | lane 3.28%, top 2.66% | own check, run 026 |
+| Scan shift through every chain | all chains pass | all 8 unit chains (897 or 898 flops each) flush, capture exactly two pulses per branch in order, unload and reload intact | own check, run 026 |
+| DRC with density, LVS, antenna, equivalence | clean | clean at both levels, on the filled streams that are handed off | sign-off, runs 023 and 026 |
+| Lane utilization at start | 54% | 53.1% (69.2% in the final layout) | floorplan check, run 026 |
+| Top centre utilization at start | 50% over logic block and loop band | 50.0% (56.0% in the final layout) | floorplan check, run 026 |
+| Channels | at most 25 um | 20.16 um | floorplan check, run 026 |
+| Strip aspect | 5.5 to 6.5 | 6.34 to 1 | floorplan check, run 026 |
+| Die area | at most 3.0 mm2 | 2.935 mm2 (4,313.28 x 680.40 um) | sign-off, run 026 |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks (28 and the record) | runs 023 and 026 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks (31 and the record) | run 026 |
+
+Cell counts, against the specification's estimates. The estimates assumed a
+deskew window of 32 samples a pin. `DESKEW_WINDOW` is 48, the end of its
+accepted range of 24 to 48 and the value nearest the estimate, and the first
+synthesis (run 001) still came in far below it, so the planned size was
+corrected to the synthesized count and the outline follows the count. Counts
+are standard cells without the SRAMs.
+
+| Level | Estimate | Corrected plan | Synthesis | Final | Limit (sign-off) | Run |
+|---|---|---|---|---|---|---|
+| Lane | about 16,000 | about 7,000 | 7,057 | 10,132 | 32,000 planned | 023 |
+| Top's own | about 14,000 | about 3,600 | 4,724 | 8,855 | 28,000 planned | 026 |
+| Unit, placed | about 78,000 with 10 SRAMs | about 31,700 with 10 SRAMs | 32,952 | 49,383 with 10 SRAMs | \- | 023 and 026 |
+
+The final counts include the scan stitching, clock trees, port and repair
+buffers, hold cells and diodes, which the estimate does not.
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review tables (R-1 to R-20,
-FR-1 to FR-4); the reference model and the self-checking testbench; coverage;
-mutants, with a proof for each survivor; constraints for func, shift and
-capture at both levels; the outline at the specification's utilizations (a
-lane of 904 x 605 um with its SRAMs along its north edge, and a strip of
-2.935 mm2 at 6.34 to 1); both levels' whole sign-off (lane run 015, top run 020) and every own check on their
-layouts (flat timing, branch windows, clock slew, hold buffers, scan shift,
-shift-mode drop, final floorplan, four-state), all run by `make signoff`.
+FR-1 to FR-4, each with the run that covers it); the reference model and the
+self-checking testbench; coverage; mutants, with a proof for each survivor;
+constraints for func, shift and capture at both levels; the outline at the
+specification's utilizations (a lane of 904 x 605 um with its SRAMs along its
+north edge, and a strip of 2.935 mm2 at 6.34 to 1); both levels' whole
+sign-off on the filled streams with the kit's density rules (lane run 023,
+top run 026); every own check on their layouts (flat timing, branch windows,
+clock slew, hold buffers, scan shift, shift-mode drop, final floorplan,
+four-state, timing with the fill extracted), all run by `make signoff`; a top
+that rebuilds to the same layout from its commit at a fixed thread count; and
+hand-off timing that equals sign-off's.
 
-Open: nothing in `signoff/pending`. The release record below says how
-release 1.0 was checked.
+Open: nothing in `signoff/pending`.
+
+Margins that remain thin, each at its cause:
+
+- Lane setup, +0.0126 ns (run 023): the capture SRAM's read into
+  `trace_read_data`. The SRAM's clock-to-output at slow takes most of the
+  cycle, and its clock already joins the tree three levels above its
+  registers. The lane was not rebuilt for this release beyond its ECO, to keep
+  its placement and routing of run 015.
+- Top setup, +0.091 ns (run 026): the loop trace SRAM's read into
+  `answer_data`. The SRAM's clock hangs two levels above the nearest register
+  leaf; clocking it earlier widens the top branch past its 0.8 ns window
+  (0.837 ns in run 018).
+- Top hold in the test modes, +0.054 ns at fast (run 026): `prdata[5]_reg`
+  into `scan_lockup_7` in shift. The test-mode repair works to 0.1 ns; at 0.2 ns
+  it took 7.37% of the top's area in hold cells (run 025).
+- Flat setup, +0.013 ns (run 026), on the lane's capture SRAM path above.
 
 Known weaknesses, listed and left as they are:
 
-- The top's hold margin in the test modes is thin: +0.007 ns at fast from
-  `pwdata` into the APB bridge's held write data (run 020).
 - Sign-off times the top against the lane's Liberty views, with port budgets
   counted from the top's own mean clock arrival. Timed flat, the mean includes
   the lanes' port registers and lies later, so the top's test-mode repair
-  works to a 0.5 ns margin to leave room for that (`flow/backend_scu.tcl`).
+  works to a 0.5 ns setup margin to leave room for that (`flow/backend_scu.tcl`).
 - The flat check gives the paths from `rst_n` into a lane in the test modes
   15 ns, the sum of the two levels' 7.5 ns bounds, since the top's bound alone
   would leave a lane's reset tree no time at all.
+- The north strip's cells at each lane's 72 north pins fill its four rows there
+  to about 97% over 80 um; none reaches the strip's corners (runs 022 and 026).
+- The lane's synthesis is not renumbered: it gave one netlist in 12 runs, where
+  the top's gave three in 20 (run 022).
+- The branch windows check prints no line of its own for lane 3; its PASS
+  covers lane 3 only in the closing spacing line.
+- The scan shift simulation lowers `scan_en` only after the last shift, so the
+  late fall of `scan_en` (R-17) is covered only by the bench run `scan`.
+- The fill's effect on timing is an upper estimate, with the fill extracted as
+  grounded metal (`make fill-timing`).
 - The RTL was changed after the freeze once, in the loop filter and the phase
   fanout, for the -5.011 ns setup path of run 012 (commit d9304ab, run 014).
 
@@ -100,8 +144,10 @@ It runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`
 the lane flow through placement with its constraints held in every mode, the
 early constraint check of both levels (`signoff run --early`), the floorplan
 check, the four-state reset check, and each own check on its bad input. It
-also runs the mutant proofs and their failing case. It took 6 min 26 s
-in a clean clone on 15 cores, beside a 6-thread build (commit e988c0b).
+also runs the mutant proofs and their failing case, and shows its own step
+count failing on a list with a failing step. It prints `ci: N passed, M failed,
+of K steps` and fails unless every listed step passed. It took 5 min 39 s in
+a clean clone on 15 cores, beside two 6-thread builds (commit e315469).
 
 `make signoff` builds both levels from a clean checkout to GDS (synthesis,
 floorplan, grid, placement, scan stitching, clock tree, routing, ECO, GDS,
