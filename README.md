@@ -45,7 +45,7 @@ clean clones gave the same layouts (see Release 1.0.1 below). Figures marked
 | Timing with the fill extracted | met | no endpoint fails; top setup +0.091 to +0.080 ns with the fill as grounded metal (an upper estimate) | own check, run 026 |
 | Lane port register skew | at most 0.5 ns | 0.117 ns at slow | sign-off, run 023 |
 | Top port register skew | at most 0.5 ns | 0.077 ns on `clk`, 0.037 ns on `pclk`, in func at slow | sign-off, run 026 |
-| Branch skew, each shift branch | at most 0.8 ns, slow and fast | top 0.610 ns slow, 0.298 ns fast; lanes 0 to 2 0.676 to 0.680 ns slow, 0.293 to 0.295 ns fast (SRAM clock pins included) | own check, run 026 |
+| Branch skew, each shift branch | at most 0.8 ns, slow and fast | top 0.610 ns slow, 0.298 ns fast; lanes 0.675 to 0.683 ns slow (lane 3 widest), 0.293 to 0.296 ns fast (SRAM clock pins included) | own check, run 026 |
 | Branch spacing | edges at least 4 ns apart, windows apart | closest edges 6.722 ns apart at slow, 7.110 ns at fast, windows apart | own check, run 026 |
 | Clock-path slew | at most 0.5 ns, every mode and corner | worst 0.305 ns at slow, 0.103 ns at fast, every clock pin of both clocks in func, shift and capture | own check, run 026 |
 | Static drop, lane, functional workload | at most 0.5% | 0.167% on VDD, 0.105% on VSS | sign-off, run 023 |
@@ -125,8 +125,9 @@ Known weaknesses, listed and left as they are:
   to about 97% over 80 um; none reaches the strip's corners (runs 022 and 026).
 - The lane's synthesis is not renumbered: it gave one netlist in 12 runs, where
   the top's gave three in 20 (run 022).
-- The branch windows check prints no line of its own for lane 3; its PASS
-  covers lane 3 only in the closing spacing line.
+- `make` shows only the last 12 lines of each check's log, so the branch
+  windows check's line for lane 3, its first branch, is in
+  `build/checks/branches/CORNER.log` but not on the console.
 - The scan shift simulation lowers `scan_en` only after the last shift, so the
   late fall of `scan_en` (R-17) is covered only by the bench run `scan`.
 - The fill's effect on timing is an upper estimate, with the fill extracted as
