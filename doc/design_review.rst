@@ -11,12 +11,14 @@ same architecture is entered as R-16 to R-20, and the review of the revised
 floorplan, with the SRAMs along each lane's north edge, as FR-1 to FR-4.
 
 The last column names the test or run that covers each finding, with its
-result. The results are those of the lane's sign-off in run 015 and the top's
-in run 020, both SIGNOFF PASS, and of the own checks run on those two layouts
-in run 020. They will be restated when the runs of the next release land. A
-bench run named as passing in runs 015 and 020 passed in both sign-off runs on
-the RTL and on the synthesized and final netlists. An earlier failure is kept
-only as history. Where nothing covers a finding, the table says so.
+result. The results are those of release 1.0.1, whose layouts are the lane of
+run 023 and the top of run 026. The lane passed sign-off in run 023 and again
+on its filled stream in run 026, the top passed in run 026 (SIGNOFF PASS each
+time), and the own checks were run on the two layouts in run 026. Every
+sign-off run repeats the bench, coverage, mutant and gate-level runs, so a
+bench run named as passing in runs 023 and 026 passed in each of them, on the
+RTL and on the synthesized and final netlists. An earlier failure is kept only
+as history. Where nothing covers a finding, the table says so.
 
 Findings
 --------
@@ -40,11 +42,12 @@ Findings
        controller opens them one per ``clk`` cycle, 7.5 ns apart at every
        corner, paced by the synchronized ``scan_clk``.
      - The branch window check (``make branch-windows``) passes at both corners
-       in run 020. The top branch spreads 0.736 ns at slow and 0.316 ns at fast
-       against 0.8 ns, and successive branches' closest edges are 6.747 ns
-       apart at slow and 7.175 ns at fast. The pulse order per branch is held
-       by the scan shift simulation (see R-2). Earlier, the top branch failed
-       on run 012's layouts (2.28 ns at slow) and on run 018's (0.837 ns).
+       in run 026. No branch spreads more than 0.683 ns at slow (lane 3) or
+       0.298 ns at fast (top) against 0.8 ns, and successive branches' closest
+       edges are 6.722 ns apart at slow and 7.110 ns at fast against 4.0 ns,
+       both from lane 2 to the top. The pulse order per branch is held by the
+       scan shift simulation (see R-2). Earlier, the top branch failed on run
+       012's layouts (2.28 ns at slow) and on run 018's (0.837 ns).
    * - R-2
      - Clock muxes switching on ``scan_en`` between a 40 ns branch and the
        free-running ``clk`` made runt or extra edges, and capture saw 5 or 6
@@ -54,13 +57,13 @@ Findings
        capture gives exactly two pulses after the scan enable settles, and the
        APB side is switched by a glitch-free two-gate switch on
        ``test_mode``.
-     - Bench run ``scan`` passes in runs 015 and 020 (outputs change only at
+     - Bench run ``scan`` passes in runs 023 and 026 (outputs change only at
        their own branch's pulses and at the capture edges). The scan shift
-       simulation on the final netlists (``make scan-shift``) passes in
-       run 020. It holds one branch pulse a cycle in sequence order through
-       shift, exactly two capture pulses on every branch, and the clock switch
-       on its core side in test mode. It failed on run 012's netlists, where
-       the second load differed in 7,162 flops.
+       simulation on the final netlists of both levels (``make scan-shift``)
+       passes in run 026. It holds one branch pulse a cycle in sequence order
+       through shift, exactly two capture pulses on every branch, and the clock
+       switch on its core side in test mode. It failed on run 012's netlists,
+       where the second load differed in 7,162 flops.
    * - R-3
      - A 4-bit phase that wrapped from 15 to 0 moved every pin by a whole
        word, so all 32 fail flags rose and the slip detector could not see
@@ -70,7 +73,7 @@ Findings
        circular search, and saturation with a range event at 0 and 31.
      - Bench runs ``track`` (drift both ways to saturation at 31 and at 0, with
        the range event) and ``search`` (quiet run across bins 15 and 0) pass in
-       runs 015 and 020.
+       runs 023 and 026.
    * - R-4
      - One slip detector for a whole lane: with pin 5 one bit late, shift 0
        scored 2 mismatches against 14 at +1, so no slip was declared, and
@@ -80,7 +83,7 @@ Findings
        the same pin's previous or next word. The per-pin status is ORed into
        ``evt_slip``.
      - Bench run ``slip`` (pin 5 one bit late, pin 12 one bit early, the rest
-       aligned) passes in runs 015 and 020.
+       aligned) passes in runs 023 and 026.
    * - R-5
      - The reset synchronizers and the lane reset pipeline are scan flops, so
        random fill shifted a 0 into a lane's reset and cleared it mid-shift.
@@ -88,9 +91,9 @@ Findings
      - In test mode every internal reset is taken from its pin by a mux
        after the last register.
      - The scan shift simulation with random fill on the final netlists
-       (``make scan-shift``) passes in run 020, and no register's reset pin
+       (``make scan-shift``) passes in run 026, and no register's reset pin
        moves while in test mode. Sign-off's crossings check passes with the
-       test-mode reset entries (lane run 015, top run 020). The scan shift
+       test-mode reset entries (lane run 023, top run 026). The scan shift
        simulation failed on run 012's netlists, where the second load differed
        in 7,162 flops.
    * - R-6
@@ -101,10 +104,13 @@ Findings
      - Closed by R-1. The sequence runs against the chain, and shift is timed
        at 7.5 ns with every gate open, which is harder than the real
        sequence, so no exception is needed.
-     - Shift-mode setup and hold pass in sign-off at every corner (lane
-       run 015, top run 020), the top's at +0.057 ns setup at slow and
-       +0.007 ns hold at fast. Flat timing across the levels
-       (``make flat-timing``) passes in shift at slow and fast in run 020.
+     - Shift-mode setup and hold pass in sign-off at every corner (lane run
+       023, top run 026). The top's worst slacks over all modes and corners are
+       +0.091 ns setup at slow and +0.054 ns hold at fast, and the fill timing
+       check of run 026 reads both in shift without the fill. Flat timing
+       across the levels (``make flat-timing``) passes in shift at slow and
+       fast in run 026, with +0.013 ns setup at slow and +0.054 ns hold at
+       fast.
    * - R-7
      - Top utilization of 50% is out of reach if the corridor, channels and
        strips count: 0.26 mm2 of cells over 0.82 mm2 is 32%.
@@ -113,11 +119,11 @@ Findings
        channels and strips are blocked except reserved rows, and their cell
        area is reported apart.
      - The floorplan check of the final top (``make floorplan-final``) passes
-       in run 020, with the top centre at 55.4% over its 184,760 um2 of rows
-       against the 70% ceiling. It was 50.0% at the start
-       (``make scu-check-floorplan``, run 016). The check prints the cell area
-       outside the centre apart, but no run record gives that figure. CI checks
-       the lane's floorplan only.
+       in run 026, with the top centre at 56.0% over its 184,760 um2 of rows
+       against the 70% ceiling. It prints 31,360 um2 of cells outside the
+       centre (corridor, north strip and channels). The centre was at 50.0% at
+       the start (``make scu-check-floorplan``, run 016). CI checks the lane's
+       floorplan only.
    * - R-8
      - Lanes and top centre add up to 4,850 um, which put lanes 0 and 3 on
        the die edge with no room for the ``scan_in`` and ``scan_out``
@@ -126,10 +132,15 @@ Findings
      - End channels of 20 um and a north strip of 20 um, for a die of about
        4,890 x 810 um.
      - The floorplan check of the final top (``make floorplan-final``) passes
-       in run 020, with end channels of 20.16 um, a north strip of 22.68 um and
+       in run 026, with end channels of 20.16 um, a north strip of 22.68 um and
        a die of 2.935 mm2 (4,313.28 x 680.40 um on the floorplan of FR-1 to
-       FR-4). Sign-off's electrical check of run 020 finds a buffer between
-       every port and its logic.
+       FR-4). Sign-off's electrical check passes all 28 items in run 026, the
+       one that looks for a buffer between every port and its logic among them.
+       A clean rebuild of release 1.0 failed sign-off in run 021 (output setup
+       -2.13 ns, VDD drop 1.159%), in part because the strip's two rows over
+       lane 3's north pins were full and its port buffers spilled into the
+       die's north-east corner. The strip now has four rows over each lane's
+       north pins (run 022).
    * - R-9
      - With the SRAM block centred in the lane, the south band was 251 um
        tall, held two thirds of the logic and was about 78% full before the
@@ -139,20 +150,24 @@ Findings
        the north band about 170 um.
      - No density map has been read (run 002). On the north-edge floorplan that
        replaced this fix (FR-1 to FR-4), the lane's global route has no
-       overflow (run 013), the lane passes routing and DRC in sign-off
-       (run 015), and the final floorplan check holds it at 69.2% over its rows
-       against the 70% ceiling (run 020).
+       overflow (run 013). The lane of run 023 was rebuilt from run 015's
+       placement and routed database and passes routing and DRC in sign-off,
+       and the final floorplan check holds it at 69.2% over its rows against
+       the 70% ceiling (run 026).
    * - R-10
      - APB budgets of 9 ns against the 7.5 ns clock in capture gave -1.75 ns
        on every APB port path.
      - serious
      - The 9 ns budgets apply in func. In capture the APB pins are held idle
        and timed against ``clk`` with 2.0 ns each way.
-     - Capture-mode timing passes in sign-off at every corner in run 020, with
-       setup +0.057 ns at slow. The worst hold, +0.007 ns at fast, is on an APB
-       input (``pwdata[11]`` into the bridge's held write data). Flat timing
-       passes in capture at slow and fast in run 020. ``make ci`` also checks
-       both levels' constraints with ``signoff run --early``.
+     - Capture-mode timing passes in sign-off at every corner in run 026. The
+       top's worst slacks over all modes and corners are +0.091 ns setup at
+       slow and +0.054 ns hold at fast, and the fill timing check of run 026
+       reads both in capture without the fill. The records of run 026 do not
+       name the worst hold path. In run 020 it was an APB input (``pwdata[11]``
+       into the bridge's held write data) at +0.007 ns. Flat timing passes in
+       capture at slow and fast in run 026. ``make ci`` also checks both
+       levels' constraints with ``signoff run --early``.
    * - R-11
      - The lanes leave reset some cycles after the top, so the top's trace
        pointers ran ahead and one frozen address named different cycles in
@@ -161,24 +176,28 @@ Findings
      - The top's trace writers take their reset from the same depth of the
        reset pipeline as the lanes.
      - Bench run ``trace`` (address n holds the same cycle in every trace)
-       passes in runs 015 and 020.
+       passes in runs 023 and 026.
    * - R-12
      - 3.75 + 0.3 ns is 4.05 ns, not the 4.0 ns first given to the lane's
        capture outputs.
      - minor
      - The lane's capture output budget is 4.05 ns.
      - The lane constraints give ``capture_data`` and ``capture_fail`` 4.05 ns.
-       Sign-off timing passes at both levels (lane run 015, top run 020), and
-       flat timing across the levels passes in every mode in run 020.
+       Sign-off timing passes at both levels (lane run 023, top run 026), and
+       flat timing across the levels passes in every mode in run 026.
    * - R-13
      - The lockup margin was written as the capture delay, but it is the
        shift delay less the capture delay.
      - minor
      - Moot after R-1. Every segment still ends in a lockup latch.
-     - The scan shift simulation (``make scan-shift``) passes in run 020, and
+     - The scan shift simulation (``make scan-shift``) passes in run 026, and
        every chain flushes, loads and unloads intact through its lockup
        latches. It failed on run 012's netlists, where the second load differed
-       in 7,162 flops.
+       in 7,162 flops. Sign-off of the top candidate failed in run 025 on the
+       crossing entry for the scan path from the ``prdata`` registers into the
+       lockup latches, which named the latches of run 020's stitching. The
+       entry now names every lockup latch, and the top's crossings pass in run
+       026.
    * - R-14
      - W changes the lane by only 30 to 50 cells a sample, so no W in 24 to
        48 may reach the lane's estimate.
@@ -188,7 +207,7 @@ Findings
        count.
      - Cell-count table of run 001. No W in range came near the estimate, so W
        is 48 (7,038 lane cells against about 16,000) and the planned size was
-       corrected. The lane synthesizes to 7,057 cells in run 015.
+       corrected. The lane synthesizes to 7,057 cells in run 023.
    * - R-15
      - The cell bar of sign-off is 1.5 times the planned size, so a planned
        size of twice the estimate allows three times the estimate.
@@ -196,9 +215,10 @@ Findings
      - Kept: the planned size is a ceiling only, because synthesis settings
        alone move the count by half. The size is tracked against the
        estimates by the project's own count.
-     - Cell counts in the run records: the lane has 7,057 cells at synthesis
-       and 10,135 final (run 015), the top's own logic 4,724 and 8,763
-       (run 020). Sign-off's size check passes at both levels.
+     - The lane has 7,057 cells at synthesis and 10,132 final (run 023). The
+       top's own logic has 4,724 cells at synthesis and 134,823 um2 of cells
+       final (run 026). No record of run 026 gives the top's final cell count.
+       Sign-off's size check passes at both levels.
    * - R-16
      - A bit is four samples. A strobe that toggles every bit leaves four
        equal quiet runs (centres 3, 7, 11 and 15). A first search loads 19;
@@ -208,7 +228,7 @@ Findings
      - The search loads the phase that equals the centre modulo 4 and is
        nearest the present phase, or the nominal phase before any load.
      - Bench run ``search`` (repeated search with jitter keeps the bit) passes
-       in runs 015 and 020.
+       in runs 023 and 026.
    * - R-17
      - The tester lowers ``scan_en`` one ``scan_clk`` period after the last
        shift edge, while that edge's sequence is still running. Lane 0 and
@@ -218,11 +238,11 @@ Findings
      - The internal scan enable is a controller register. It falls only when
        no sequence is running, waiting or still in the synchronizer, and the
        capture wait starts after that.
-     - Bench run ``scan`` passes in runs 015 and 020. It lowers ``scan_en``
-       11 ns after the last edge, and outputs may change only at the pulses
-       that the controller's model gives their branch, capture included. The
-       scan shift simulation lowers ``scan_en`` only after the last sequence
-       has ended, so it does not cover this case.
+     - Bench run ``scan`` passes in runs 023 and 026. It lowers ``scan_en`` 11
+       ns after the last edge, and outputs may change only at the pulses that
+       the controller's model gives their branch, capture included. The scan
+       shift simulation lowers ``scan_en`` only after the last sequence has
+       ended, so it does not cover this case.
    * - R-18
      - An APB read of a lane trace is in flight on the core side when
        ``presetn`` is pulsed. The APB side forgets it, starts a new request,
@@ -232,7 +252,7 @@ Findings
        busy flag of the core side, which reads busy out of reset, shows the
        old access finished. Both resets have a stated minimum length.
      - Bench runs ``reset_apb`` and ``reset_both`` (reset in each cycle of a
-       transfer) pass in runs 015 and 020.
+       transfer) pass in runs 023 and 026.
    * - R-19
      - With ``pclk`` stopped, the two-gate clock switch can't release the
        ``pclk`` side, so ``test_mode`` never reaches the APB flops, and on
@@ -240,8 +260,8 @@ Findings
      - serious
      - ``pclk`` must run with ``psel`` low for 8 cycles after each change of
        ``test_mode``. The core side of the switch runs on the free ``clk``.
-     - Bench run ``scan`` (return to func and first access) passes in runs 015
-       and 020.
+     - Bench run ``scan`` (return to func and first access) passes in runs 023
+       and 026.
    * - R-20
      - Lane traces write one word per two cycles and the loop trace splits
        even and odd cycles. A freeze after an even cycle left the lanes'
@@ -252,7 +272,7 @@ Findings
        cycle, and a started pair always completes, so all ten SRAMs stop
        after the same complete pair.
      - Bench run ``trace`` (triggers in both parities, post-trigger counts 0,
-       6, 7, 13 and 20) passes in runs 015 and 020.
+       6, 7, 13 and 20) passes in runs 023 and 026.
    * - FR-1
      - A side region of 60 um carries the upper lane SRAM's 140 functional
        nets and the 72 north port nets: 212 nets against 170 to 195 derated
@@ -263,8 +283,9 @@ Findings
        beside it, and the side region is 100 um (the lane is 904 x 605 um).
      - Run 013: stitching buffers 82 nets through the side region, and the
        lane's global route has no overflow at the flow's adjustments. The lane
-       of run 015 was built on the same floorplan and passes routing and DRC in
-       sign-off.
+       of run 023 was rebuilt from run 015's placement on the same floorplan
+       and passes routing and DRC in sign-off. Its filled stream passes DRC
+       with the kit's density rules in run 026.
    * - FR-2
      - With no rows in the pin channel, ``A_DOUT[0]`` of the upper SRAM runs
        at least 784 um to a row, 143 to 175 fF against the 64 fF pin limit
@@ -275,9 +296,9 @@ Findings
        utilization, for the write pairing registers, pin buffers and tie
        cells. The read data joins the lower SRAM's in the band's read word
        register, and the upper SRAM's clock pin hangs a level earlier.
-     - Lane sign-off passes in run 015, every electrical item within its limit
-       and setup at +0.015 ns at slow, where the worst path is the capture
-       SRAM's read into ``trace_read_data``.
+     - Lane sign-off passes in run 023, every electrical item within its limit
+       and setup at +0.013 ns at slow, where the worst path is still the
+       capture SRAM's read into ``trace_read_data``.
    * - FR-3
      - A top centre 510 um wide gives 43.8% over all its rows less SRAMs,
        58.7% over its logic block alone, and 50% only over the logic block
@@ -289,8 +310,8 @@ Findings
        and the die is held at 3.0 mm2.
      - The floorplan check (``make scu-check-floorplan``) passes at floorplan
        and placement in run 016, at 50.0% and a die of 2.935 mm2. The final
-       check (``make floorplan-final``) passes in run 020, with the centre at
-       55.4% after placement and repair, the die at 2.935 mm2 against 3.0 mm2
+       check (``make floorplan-final``) passes in run 026, with the centre at
+       56.0% after placement and repair, the die at 2.935 mm2 against 3.0 mm2
        and no band beyond the planned ones.
    * - FR-4
      - The scan port buffers were planned in the 20 um end channels, whose
