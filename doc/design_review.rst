@@ -216,8 +216,8 @@ Findings
        alone move the count by half. The size is tracked against the
        estimates by the project's own count.
      - The lane has 7,057 cells at synthesis and 10,132 final (run 023). The
-       top's own logic has 4,724 cells at synthesis and 134,823 um2 of cells
-       final (run 026). No record of run 026 gives the top's final cell count.
+       top's own logic has 4,724 cells at synthesis and 8,855 final, 134,823
+       um2 (run 026).
        Sign-off's size check passes at both levels.
    * - R-16
      - A bit is four samples. A strobe that toggles every bit leaves four
