@@ -14,9 +14,9 @@ here. What the ports and registers do is in the interface description
 Outline
 -------
 
-The outline below is that of the signed-off lane (run 015) and of the
-signed-off top built on it (run 020, flow at commit 17e9184). The figures in
-this guide come from these two runs unless another run is named.
+The outline below is that of release 1.0.1, the signed-off lane of run 023
+and the signed-off top built on it in run 026 (flow at commit 02d43ce). The
+figures in this guide come from these two runs unless another run is named.
 
 =========================  ====================
 Region                     Size (um)
@@ -35,13 +35,13 @@ lane and the north strip. Each lane's two trace SRAMs sit along its north
 edge, and its north ports (expected data, captured data and fail flags) sit
 over the 100 um side region at its east end. The top centre's loop trace SRAMs
 are stacked at its north, with strips of 69.20 um on each side for the APB
-wires.
+wires (floorplan of run 026).
 
 Pin positions
 ~~~~~~~~~~~~~
 
 The table below is printed by ``scripts/pin_table.tcl`` from the final
-database of the top of run 020 (``make scu-views`` writes it to
+database of the top of run 026 (``make scu-views`` writes it to
 ``build/scu/views/pin_table.rst``, and the lane's own to
 ``build/lane/views/pin_table.rst``). Positions are pin centres along the edge,
 in um from the die's south-west corner.
@@ -96,8 +96,8 @@ over the top centre. Both IR analyses below take the taps as ideal supplies
 at these points, so a chip grid that feeds the strip elsewhere is not
 covered. ``flow/pdn_scu.tcl`` writes the positions to
 ``build/scu/power_sources.toml``, and ``signoff/scu_power.toml`` is the
-committed copy. The taps below are those of run 020. Each lies over the
-middle of its lane or of the top centre.
+committed copy. The taps below are those of run 026, which sign-off read.
+Each lies over the middle of its lane or of the top centre.
 
 ===  ===========  ========  ==========  ==========
 Tap  Over         x (um)    VDD y (um)  VSS y (um)
@@ -113,29 +113,30 @@ The static drop limit is 2% of the supply on each rail, for lane and top
 together, at 1.25 times the higher of two workloads: sustained capture with a
 transition on every bit, and shift with random fill. The drop is linear in
 the current, so sign-off's figures at the functional workload are scaled by
-1.25 below. The lane figures come from the lane's sign-off (run 015) and the
-top figures from the top's (run 020). Sign-off reads 0.167% (VDD) and 0.105%
-(VSS) for the lane and 0.759% (9.10 mV) and 0.690% (8.28 mV) for the top at
-the workload itself. The shift figures come from the shift IR check on the
-layouts of runs 015 and 020. In the functional workload the top's worst drop
-on both rails is at ``antenna_guard_978``, in the die's north-east corner
-(4,307.76, 672.84 um).
+1.25 below. The lane figures come from the lane's sign-off (run 023) and the
+top figures from the top's (run 026). Sign-off reads 0.167% (VDD) and 0.105%
+(VSS) for the lane and 0.687% (8.25 mV) and 0.654% (7.84 mV) for the top at
+the workload itself. The shift figures come from the shift IR check of run
+026 on the same layouts. In the functional workload the top's worst VDD drop
+is at ``input2332`` in the corridor under lane 3 (3,883.17, 30.41 um), and
+its worst VSS drop at ``antenna_guard_955`` in the die's north-east corner
+(4,291.44, 669.06 um).
 
 =====  ====  ========  =======  ======  ==================================================
 Level  Rail  Workload  Drop mV  Drop %  Worst instance
 =====  ====  ========  =======  ======  ==================================================
 lane   VDD   func      2.50     0.209   ``hold4459``
 lane   VSS   func      1.57     0.131   ``place2885``
-top    VDD   func      11.38    0.948   ``antenna_guard_978``
-top    VSS   func      10.35    0.862   ``antenna_guard_978``
+top    VDD   func      10.31    0.859   ``input2332``
+top    VSS   func      9.80     0.817   ``antenna_guard_955``
 lane   VDD   shift     0.68     0.057   ``g_pin[7].u_select.g_stage[0].stage_in[53]_reg``
 lane   VSS   shift     0.27     0.022   ``delaybuf_54_clk``
-top    VDD   shift     1.79     0.149   ``output2660``
-top    VSS   shift     1.38     0.115   ``clkload1``
+top    VDD   shift     2.14     0.178   ``wire3531``
+top    VSS   shift     1.51     0.126   ``clkbuf_1_1__f_clk``
 =====  ====  ========  =======  ======  ==================================================
 
-Lane and top together, the drop is 1.157% on VDD and 0.993% on VSS at the
-functional workload, and 0.206% and 0.137% at the shift workload, against
+Lane and top together, the drop is 1.068% on VDD and 0.948% on VSS at the
+functional workload, and 0.235% and 0.148% at the shift workload, against
 the limit of 2%. The top's drop maps are in ``build/views/ir``.
 
 Clocks and resets
@@ -153,12 +154,13 @@ Input         Period   Use
 
 ``clk`` must run in every mode, including shift and capture, because the
 shift branches are clock gates on it. Sign-off reports a mean ``clk``
-arrival inside the block of 3.546 ns at the slow corner, 2.239 ns at typical
-and 1.517 ns at fast in func (3.549, 2.240 and 1.515 ns in shift and
-capture), and a mean ``pclk`` arrival of 1.773, 1.111 and 0.732 ns in func
-(run 020). The port registers lie within 0.081 ns of the ``clk`` mean in func
-and 0.077 ns in shift and capture at slow. Balance the chip's clock tree to
-these latencies, because the port budgets below count from them.
+arrival inside the block of 3.495 ns at the slow corner, 2.208 ns at typical
+and 1.497 ns at fast in func (3.487, 2.203 and 1.491 ns in shift and
+capture), and a mean ``pclk`` arrival of 1.792, 1.123 and 0.740 ns in func
+(run 026). At slow the port registers lie within 0.077 ns of the ``clk`` mean
+in func and 0.120 ns in shift and capture, and within 0.037 ns of the
+``pclk`` mean in func. Balance the chip's clock tree to these latencies,
+because the port budgets below count from them.
 
 Both resets are asserted asynchronously and released through two-flop
 synchronizers. Hold ``rst_n`` low for at least 32 ``clk`` cycles (240 ns) and
@@ -231,7 +233,7 @@ that follows rising edge ``n`` and hold it to the next falling edge. Strobe
 ``scan_out`` at rising edge ``n+1``, where it shows the chain after shift
 ``n``.
 
-The chains of runs 015 and 020 have these lengths, in flip-flops:
+The chains of runs 023 and 026 have these lengths, in flip-flops:
 
 ========  ========  ========  ==========  ========  ========  =====
 Chains    Lane 0    Lane 1    Top         Lane 2    Lane 3    Total
