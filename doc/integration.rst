@@ -356,6 +356,13 @@ level's sign-off recorded for the file it read (``LANE_SIGNOFF=...`` and
 ``SCU_SIGNOFF=...`` name other sign-off folders). ``make signoff`` runs it at
 the end.
 
+The streams of release 1.0.1 (the lane of run 023 and the top of run 026)
+have these checksums, each equal to the one that its level's sign-off in run
+026 recorded for the stream it read::
+
+    bcb37746e34f8ad65143fe513a32e3fa75bc7777620c0169162114d901d32584  build/lane/views/scu_lane.gds
+    97fa4907db6e8da289503295b9f171a3cb864398b0e453fee539ebc249b83d7e  build/scu/views/keatite_scu.gds
+
 Chain definitions
 ~~~~~~~~~~~~~~~~~
 
@@ -381,51 +388,54 @@ flip-flops swapped (``tests/cases/chain_definitions_swapped.sed``).
 Results of the current layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chain results in this section were made by ``make views`` from the
-signed-off lane of run 015 and the signed-off top of run 020. Every unit chain
-passed the netlist check (chains 2 and 7 have 897 flip-flops, the others 898).
-The slacks were made by the two timing summary targets
+The chain results in this section were made by ``make views`` in run 026
+from the signed-off lane of run 023 and the signed-off top of run 026. Every
+unit chain passed the netlist check (chains 2 and 7 have 897 flip-flops, the
+others 898). The slacks were made by the two timing summary targets
 (``build/lane/views/timing/summary.txt`` and
-``build/scu/views/timing/summary.txt``), rerun on the same layouts. They are
-in ns, and ``build/LEVEL/views/timing`` holds the worst paths of each
+``build/scu/views/timing/summary.txt``) in run 026 on the same layouts. They
+are in ns, and ``build/LEVEL/views/timing`` holds the worst paths of each
 session. The top's slacks are estimates, because the lanes are timed through
 their Liberty views.
 
 =======  ======  ==========  =========  =========  ========
 Mode     Corner  Lane setup  Lane hold  Top setup  Top hold
 =======  ======  ==========  =========  =========  ========
-func     slow    +0.015      +0.162     +0.057     +0.226
-func     typ     +0.488      +0.101     +0.709     +0.127
-func     fast    +0.686      +0.052     +1.002     +0.043
-shift    slow    +0.015      +0.162     +0.057     +0.050
-shift    typ     +0.488      +0.101     +0.714     +0.014
-shift    fast    +0.686      +0.052     +1.000     +0.007
-capture  slow    +0.015      +0.162     +0.057     +0.050
-capture  typ     +0.488      +0.101     +0.714     +0.014
-capture  fast    +0.686      +0.052     +1.000     +0.007
+func     slow    +0.013      +0.164     +0.091     +0.292
+func     typ     +0.488      +0.102     +0.637     +0.157
+func     fast    +0.686      +0.051     +0.959     +0.086
+shift    slow    +0.013      +0.164     +0.091     +0.271
+shift    typ     +0.488      +0.102     +0.632     +0.135
+shift    fast    +0.686      +0.051     +0.954     +0.054
+capture  slow    +0.013      +0.164     +0.091     +0.271
+capture  typ     +0.488      +0.102     +0.632     +0.135
+capture  fast    +0.686      +0.051     +0.954     +0.054
 =======  ======  ==========  =========  =========  ========
 
 No endpoint fails at either level in any mode or corner. The slacks are
 timed on the same inputs as sign-off's timing, and every figure in the table
-equals sign-off's (run 015 for the lane, run 020 for the top) to the
+equals sign-off's (run 023 for the lane, run 026 for the top) to the
 picosecond. Each session loads one corner, reads the mode's SDC with the
 clocks propagated, and extracts the final database afresh with the kit's
 OpenRCX rules at nominal resistance, with the capacitance multiplied by 1.12
 at slow, 1.0 at typ and 0.88 at fast, as sign-off does. These parasitics are
-kept as ``build/LEVEL/views/timing/DESIGN_CORNER.spef``. The top's worst
+kept as ``build/LEVEL/views/timing/DESIGN_CORNER.spef``. The lane's worst
+setup path is the capture SRAM read into ``trace_read_data``. The top's worst
 setup path is the loop trace SRAM read into ``answer_data``, and its worst
-hold path in shift and capture is ``pwdata`` into the APB bridge's
-``held_wdata``. The summary fails if a session's result is missing, repeated
-or unread, and ``make timing-summary-selftest`` shows it failing on a repeated
-session and an unread slack (``tests/cases/timing_results_repeated.txt``).
+hold path in shift and capture is ``prdata[5]_reg`` into the lockup latch
+``scan_lockup_7`` at fast. The summary fails if a session's result is
+missing, repeated or unread, and ``make timing-summary-selftest`` shows it
+failing on a repeated session and an unread slack
+(``tests/cases/timing_results_repeated.txt``).
 
 The SPEF files among the views, and the Liberty views and the final stage's
 timing that read them, come from the same extraction: each corner in a session
 of its own, at nominal resistance with the capacitance scaled as above. Up to
 release 1.0 the final stage extracted the three corners in one session with
 the resistance scaled too, and OpenRCX carried each corner's factor into the
-next extraction, so those files differed from sign-off's (the lane's setup
-read +0.002 ns on them against +0.015 ns, run 023).
+next extraction, so those files differed from sign-off's. On the lane of run
+015 the final stage read a setup slack of +0.002 ns against the +0.015 ns of
+sign-off, as the record of run 023 shows.
 
 Fill and timing
 ~~~~~~~~~~~~~~~
@@ -439,19 +449,20 @@ hand-off timing script. At the top only the top's own fill is drawn, and the
 lanes stand as their Liberty views, as in the top's own timing. Floating fill
 couples to a wire only in series with its own capacitance to the layers round
 it, so the grounded fill overstates the effect, and the figures below are an
-upper estimate. They come from run 024, in ns.
+upper estimate. They come from the own checks of run 026 on the lane of run
+023 and the top of run 026, in ns.
 
 =====  =========================  ============  =========
 Level  Check                      Without fill  With fill
 =====  =========================  ============  =========
-lane   setup, slow, every mode    +0.002        +0.003
-lane   hold, fast, every mode     +0.057        +0.057
-top    setup, slow, every mode    +0.051        +0.034
-top    hold, fast, func           +0.042        +0.042
-top    hold, fast, test modes     +0.006        +0.017
+lane   setup, slow, every mode    +0.013        +0.014
+lane   hold, fast, every mode     +0.051        +0.052
+top    setup, slow, every mode    +0.091        +0.080
+top    hold, fast, func           +0.086        +0.090
+top    hold, fast, test modes     +0.054        +0.080
 =====  =========================  ============  =========
 
-Summed over all nets, the fill adds 7.2% to the lane's capacitance and 10.0%
+Summed over all nets, the fill adds 7.5% to the lane's capacitance and 10.1%
 to the top's. The near-critical nets gain far less, because the fill keeps
 3 um from their wires and 2 um from their footprint on the layers next to
 them. The check fails if any endpoint fails with the fill, and
