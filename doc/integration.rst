@@ -472,21 +472,35 @@ that keep-out.
 Known limits and open items
 ---------------------------
 
-Both levels are signed off, the lane in run 015 and the top in run 020, and
-every own check of the project passed on these layouts (flat timing, branch
-windows, clock slew, hold buffer area, scan shift, shift IR, final floorplan
-and four-state). What remains thin or unchecked is listed here.
+Both levels are signed off on their filled streams, the lane in run 023 and
+the top in run 026, and every own check of the project passed on these
+layouts in run 026 (flat timing, branch windows, clock slew, hold buffer
+area, scan shift, shift IR, final floorplan, four-state and timing with the
+fill extracted). These margins remain thin:
 
-* The top's hold margin in shift and capture is thin. Sign-off reads
-  +0.007 ns at the fast corner from ``pwdata`` into the APB bridge's
-  ``held_wdata`` (run 020).
-* The top's setup margin is +0.057 ns at slow on the loop trace SRAM read
-  into ``answer_data``, and the top's shift branch spreads 0.736 ns at slow
-  against its window of 0.8 ns (branch window check, run 020).
+* Lane setup is +0.0126 ns at slow (run 023), on the capture SRAM's read into
+  ``trace_read_data``. The SRAM's clock-to-output at slow takes most of the
+  cycle, and its clock already joins the tree three levels above its
+  registers. For this release the lane was not rebuilt beyond its ECO, to
+  keep the placement and routing of run 015.
+* Top setup is +0.091 ns at slow (run 026), on the loop trace SRAM's read
+  into ``answer_data``. The SRAM's clock hangs two levels above the nearest
+  register leaf, and clocking it earlier widens the top branch past its
+  0.8 ns window (0.837 ns in run 018).
+* Top hold in the test modes is +0.054 ns at fast (run 026), from
+  ``prdata[5]_reg`` into ``scan_lockup_7`` in shift. The test-mode hold
+  repair works to 0.1 ns, because at 0.2 ns it took 7.37% of the top's area
+  in hold cells (run 025).
+* Flat setup is +0.013 ns at slow (run 026), on the lane's capture SRAM path
+  above.
+
+What remains unchecked or estimated is listed here.
+
 * The top's timing results use the lanes' Liberty views, with the port
   budgets counted from the top's own mean clock arrival. ``make flat-timing``
-  times both levels flat, and on runs 015 and 020 its worst setup is
-  +0.015 ns (func, slow) and its worst hold +0.038 ns (shift, fast).
+  times both levels flat, and on the lane of run 023 and the top of run 026
+  its worst setup is +0.013 ns (func, slow) and its worst hold +0.054 ns
+  (func, fast).
 * The flat check gives the paths from ``rst_n`` into a lane in the test
   modes 15 ns, the sum of the two levels' 7.5 ns bounds, because the top's
   bound alone would leave a lane's reset tree no time at all.
@@ -494,13 +508,9 @@ and four-state). What remains thin or unchecked is listed here.
   controller, the branch gate enables, the clock switch's own flip-flops and
   the synchronizers on the free ``clk``) are plain flip-flops in no chain.
   They are not tested by scan.
-* Runs 015 and 020 signed off the streams before fill. The filled streams of
-  the same layouts passed sign-off's drc (with density) and lvs in run 024,
-  but no whole sign-off run has read them yet, so the top's ``levels`` check
-  has not been run on them.
 * The timing figures of this guide and of sign-off leave out the fill. Its
   effect is estimated in `Fill and timing`_ with the fill held at ground, and
-  costs the top's setup up to 0.017 ns.
+  costs the top's setup up to 0.011 ns (run 026).
 * The lane's TopMetal2 fill keeps clear of the top's chip grid as the top's
   routed DEF draws it, so a new top grid needs a new lane fill and a new
   lane sign-off.
