@@ -14,9 +14,9 @@ here. What the ports and registers do is in the interface description
 Outline
 -------
 
-The outline below is that of the signed-off lane (run 015) and of the
-signed-off top built on it (run 020, flow at commit 17e9184). The figures in
-this guide come from these two runs unless another run is named.
+The outline below is that of release 1.0.1, the signed-off lane of run 023
+and the signed-off top built on it in run 026 (flow at commit 02d43ce). The
+figures in this guide come from these two runs unless another run is named.
 
 =========================  ====================
 Region                     Size (um)
@@ -35,13 +35,13 @@ lane and the north strip. Each lane's two trace SRAMs sit along its north
 edge, and its north ports (expected data, captured data and fail flags) sit
 over the 100 um side region at its east end. The top centre's loop trace SRAMs
 are stacked at its north, with strips of 69.20 um on each side for the APB
-wires.
+wires (floorplan of run 026).
 
 Pin positions
 ~~~~~~~~~~~~~
 
 The table below is printed by ``scripts/pin_table.tcl`` from the final
-database of the top of run 020 (``make scu-views`` writes it to
+database of the top of run 026 (``make scu-views`` writes it to
 ``build/scu/views/pin_table.rst``, and the lane's own to
 ``build/lane/views/pin_table.rst``). Positions are pin centres along the edge,
 in um from the die's south-west corner.
@@ -96,8 +96,8 @@ over the top centre. Both IR analyses below take the taps as ideal supplies
 at these points, so a chip grid that feeds the strip elsewhere is not
 covered. ``flow/pdn_scu.tcl`` writes the positions to
 ``build/scu/power_sources.toml``, and ``signoff/scu_power.toml`` is the
-committed copy. The taps below are those of run 020. Each lies over the
-middle of its lane or of the top centre.
+committed copy. The taps below are those of run 026, which sign-off read.
+Each lies over the middle of its lane or of the top centre.
 
 ===  ===========  ========  ==========  ==========
 Tap  Over         x (um)    VDD y (um)  VSS y (um)
@@ -113,29 +113,30 @@ The static drop limit is 2% of the supply on each rail, for lane and top
 together, at 1.25 times the higher of two workloads: sustained capture with a
 transition on every bit, and shift with random fill. The drop is linear in
 the current, so sign-off's figures at the functional workload are scaled by
-1.25 below. The lane figures come from the lane's sign-off (run 015) and the
-top figures from the top's (run 020). Sign-off reads 0.167% (VDD) and 0.105%
-(VSS) for the lane and 0.759% (9.10 mV) and 0.690% (8.28 mV) for the top at
-the workload itself. The shift figures come from the shift IR check on the
-layouts of runs 015 and 020. In the functional workload the top's worst drop
-on both rails is at ``antenna_guard_978``, in the die's north-east corner
-(4,307.76, 672.84 um).
+1.25 below. The lane figures come from the lane's sign-off (run 023) and the
+top figures from the top's (run 026). Sign-off reads 0.167% (VDD) and 0.105%
+(VSS) for the lane and 0.687% (8.25 mV) and 0.654% (7.84 mV) for the top at
+the workload itself. The shift figures come from the shift IR check of run
+026 on the same layouts. In the functional workload the top's worst VDD drop
+is at ``input2332`` in the corridor under lane 3 (3,883.17, 30.41 um), and
+its worst VSS drop at ``antenna_guard_955`` in the die's north-east corner
+(4,291.44, 669.06 um).
 
 =====  ====  ========  =======  ======  ==================================================
 Level  Rail  Workload  Drop mV  Drop %  Worst instance
 =====  ====  ========  =======  ======  ==================================================
 lane   VDD   func      2.50     0.209   ``hold4459``
 lane   VSS   func      1.57     0.131   ``place2885``
-top    VDD   func      11.38    0.948   ``antenna_guard_978``
-top    VSS   func      10.35    0.862   ``antenna_guard_978``
+top    VDD   func      10.31    0.859   ``input2332``
+top    VSS   func      9.80     0.817   ``antenna_guard_955``
 lane   VDD   shift     0.68     0.057   ``g_pin[7].u_select.g_stage[0].stage_in[53]_reg``
 lane   VSS   shift     0.27     0.022   ``delaybuf_54_clk``
-top    VDD   shift     1.79     0.149   ``output2660``
-top    VSS   shift     1.38     0.115   ``clkload1``
+top    VDD   shift     2.14     0.178   ``wire3531``
+top    VSS   shift     1.51     0.126   ``clkbuf_1_1__f_clk``
 =====  ====  ========  =======  ======  ==================================================
 
-Lane and top together, the drop is 1.157% on VDD and 0.993% on VSS at the
-functional workload, and 0.206% and 0.137% at the shift workload, against
+Lane and top together, the drop is 1.068% on VDD and 0.948% on VSS at the
+functional workload, and 0.235% and 0.148% at the shift workload, against
 the limit of 2%. The top's drop maps are in ``build/views/ir``.
 
 Clocks and resets
@@ -153,12 +154,13 @@ Input         Period   Use
 
 ``clk`` must run in every mode, including shift and capture, because the
 shift branches are clock gates on it. Sign-off reports a mean ``clk``
-arrival inside the block of 3.546 ns at the slow corner, 2.239 ns at typical
-and 1.517 ns at fast in func (3.549, 2.240 and 1.515 ns in shift and
-capture), and a mean ``pclk`` arrival of 1.773, 1.111 and 0.732 ns in func
-(run 020). The port registers lie within 0.081 ns of the ``clk`` mean in func
-and 0.077 ns in shift and capture at slow. Balance the chip's clock tree to
-these latencies, because the port budgets below count from them.
+arrival inside the block of 3.495 ns at the slow corner, 2.208 ns at typical
+and 1.497 ns at fast in func (3.487, 2.203 and 1.491 ns in shift and
+capture), and a mean ``pclk`` arrival of 1.792, 1.123 and 0.740 ns in func
+(run 026). At slow the port registers lie within 0.077 ns of the ``clk`` mean
+in func and 0.120 ns in shift and capture, and within 0.037 ns of the
+``pclk`` mean in func. Balance the chip's clock tree to these latencies,
+because the port budgets below count from them.
 
 Both resets are asserted asynchronously and released through two-flop
 synchronizers. Hold ``rst_n`` low for at least 32 ``clk`` cycles (240 ns) and
@@ -231,7 +233,7 @@ that follows rising edge ``n`` and hold it to the next falling edge. Strobe
 ``scan_out`` at rising edge ``n+1``, where it shows the chain after shift
 ``n``.
 
-The chains of runs 015 and 020 have these lengths, in flip-flops:
+The chains of runs 023 and 026 have these lengths, in flip-flops:
 
 ========  ========  ========  ==========  ========  ========  =====
 Chains    Lane 0    Lane 1    Top         Lane 2    Lane 3    Total
@@ -354,6 +356,13 @@ level's sign-off recorded for the file it read (``LANE_SIGNOFF=...`` and
 ``SCU_SIGNOFF=...`` name other sign-off folders). ``make signoff`` runs it at
 the end.
 
+The streams of release 1.0.1 (the lane of run 023 and the top of run 026)
+have these checksums, each equal to the one that its level's sign-off in run
+026 recorded for the stream it read::
+
+    bcb37746e34f8ad65143fe513a32e3fa75bc7777620c0169162114d901d32584  build/lane/views/scu_lane.gds
+    97fa4907db6e8da289503295b9f171a3cb864398b0e453fee539ebc249b83d7e  build/scu/views/keatite_scu.gds
+
 Chain definitions
 ~~~~~~~~~~~~~~~~~
 
@@ -379,51 +388,54 @@ flip-flops swapped (``tests/cases/chain_definitions_swapped.sed``).
 Results of the current layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chain results in this section were made by ``make views`` from the
-signed-off lane of run 015 and the signed-off top of run 020. Every unit chain
-passed the netlist check (chains 2 and 7 have 897 flip-flops, the others 898).
-The slacks were made by the two timing summary targets
+The chain results in this section were made by ``make views`` in run 026
+from the signed-off lane of run 023 and the signed-off top of run 026. Every
+unit chain passed the netlist check (chains 2 and 7 have 897 flip-flops, the
+others 898). The slacks were made by the two timing summary targets
 (``build/lane/views/timing/summary.txt`` and
-``build/scu/views/timing/summary.txt``), rerun on the same layouts. They are
-in ns, and ``build/LEVEL/views/timing`` holds the worst paths of each
+``build/scu/views/timing/summary.txt``) in run 026 on the same layouts. They
+are in ns, and ``build/LEVEL/views/timing`` holds the worst paths of each
 session. The top's slacks are estimates, because the lanes are timed through
 their Liberty views.
 
 =======  ======  ==========  =========  =========  ========
 Mode     Corner  Lane setup  Lane hold  Top setup  Top hold
 =======  ======  ==========  =========  =========  ========
-func     slow    +0.015      +0.162     +0.057     +0.226
-func     typ     +0.488      +0.101     +0.709     +0.127
-func     fast    +0.686      +0.052     +1.002     +0.043
-shift    slow    +0.015      +0.162     +0.057     +0.050
-shift    typ     +0.488      +0.101     +0.714     +0.014
-shift    fast    +0.686      +0.052     +1.000     +0.007
-capture  slow    +0.015      +0.162     +0.057     +0.050
-capture  typ     +0.488      +0.101     +0.714     +0.014
-capture  fast    +0.686      +0.052     +1.000     +0.007
+func     slow    +0.013      +0.164     +0.091     +0.292
+func     typ     +0.488      +0.102     +0.637     +0.157
+func     fast    +0.686      +0.051     +0.959     +0.086
+shift    slow    +0.013      +0.164     +0.091     +0.271
+shift    typ     +0.488      +0.102     +0.632     +0.135
+shift    fast    +0.686      +0.051     +0.954     +0.054
+capture  slow    +0.013      +0.164     +0.091     +0.271
+capture  typ     +0.488      +0.102     +0.632     +0.135
+capture  fast    +0.686      +0.051     +0.954     +0.054
 =======  ======  ==========  =========  =========  ========
 
 No endpoint fails at either level in any mode or corner. The slacks are
 timed on the same inputs as sign-off's timing, and every figure in the table
-equals sign-off's (run 015 for the lane, run 020 for the top) to the
+equals sign-off's (run 023 for the lane, run 026 for the top) to the
 picosecond. Each session loads one corner, reads the mode's SDC with the
 clocks propagated, and extracts the final database afresh with the kit's
 OpenRCX rules at nominal resistance, with the capacitance multiplied by 1.12
 at slow, 1.0 at typ and 0.88 at fast, as sign-off does. These parasitics are
-kept as ``build/LEVEL/views/timing/DESIGN_CORNER.spef``. The top's worst
+kept as ``build/LEVEL/views/timing/DESIGN_CORNER.spef``. The lane's worst
+setup path is the capture SRAM read into ``trace_read_data``. The top's worst
 setup path is the loop trace SRAM read into ``answer_data``, and its worst
-hold path in shift and capture is ``pwdata`` into the APB bridge's
-``held_wdata``. The summary fails if a session's result is missing, repeated
-or unread, and ``make timing-summary-selftest`` shows it failing on a repeated
-session and an unread slack (``tests/cases/timing_results_repeated.txt``).
+hold path in shift and capture is ``prdata[5]_reg`` into the lockup latch
+``scan_lockup_7`` at fast. The summary fails if a session's result is
+missing, repeated or unread, and ``make timing-summary-selftest`` shows it
+failing on a repeated session and an unread slack
+(``tests/cases/timing_results_repeated.txt``).
 
 The SPEF files among the views, and the Liberty views and the final stage's
 timing that read them, come from the same extraction: each corner in a session
 of its own, at nominal resistance with the capacitance scaled as above. Up to
 release 1.0 the final stage extracted the three corners in one session with
 the resistance scaled too, and OpenRCX carried each corner's factor into the
-next extraction, so those files differed from sign-off's (the lane's setup
-read +0.002 ns on them against +0.015 ns, run 023).
+next extraction, so those files differed from sign-off's. On the lane of run
+015 the final stage read a setup slack of +0.002 ns against the +0.015 ns of
+sign-off, as the record of run 023 shows.
 
 Fill and timing
 ~~~~~~~~~~~~~~~
@@ -437,19 +449,20 @@ hand-off timing script. At the top only the top's own fill is drawn, and the
 lanes stand as their Liberty views, as in the top's own timing. Floating fill
 couples to a wire only in series with its own capacitance to the layers round
 it, so the grounded fill overstates the effect, and the figures below are an
-upper estimate. They come from run 024, in ns.
+upper estimate. They come from the own checks of run 026 on the lane of run
+023 and the top of run 026, in ns.
 
 =====  =========================  ============  =========
 Level  Check                      Without fill  With fill
 =====  =========================  ============  =========
-lane   setup, slow, every mode    +0.002        +0.003
-lane   hold, fast, every mode     +0.057        +0.057
-top    setup, slow, every mode    +0.051        +0.034
-top    hold, fast, func           +0.042        +0.042
-top    hold, fast, test modes     +0.006        +0.017
+lane   setup, slow, every mode    +0.013        +0.014
+lane   hold, fast, every mode     +0.051        +0.052
+top    setup, slow, every mode    +0.091        +0.080
+top    hold, fast, func           +0.086        +0.090
+top    hold, fast, test modes     +0.054        +0.080
 =====  =========================  ============  =========
 
-Summed over all nets, the fill adds 7.2% to the lane's capacitance and 10.0%
+Summed over all nets, the fill adds 7.5% to the lane's capacitance and 10.1%
 to the top's. The near-critical nets gain far less, because the fill keeps
 3 um from their wires and 2 um from their footprint on the layers next to
 them. The check fails if any endpoint fails with the fill, and
@@ -459,21 +472,35 @@ that keep-out.
 Known limits and open items
 ---------------------------
 
-Both levels are signed off, the lane in run 015 and the top in run 020, and
-every own check of the project passed on these layouts (flat timing, branch
-windows, clock slew, hold buffer area, scan shift, shift IR, final floorplan
-and four-state). What remains thin or unchecked is listed here.
+Both levels are signed off on their filled streams, the lane in run 023 and
+the top in run 026, and every own check of the project passed on these
+layouts in run 026 (flat timing, branch windows, clock slew, hold buffer
+area, scan shift, shift IR, final floorplan, four-state and timing with the
+fill extracted). These margins remain thin:
 
-* The top's hold margin in shift and capture is thin. Sign-off reads
-  +0.007 ns at the fast corner from ``pwdata`` into the APB bridge's
-  ``held_wdata`` (run 020).
-* The top's setup margin is +0.057 ns at slow on the loop trace SRAM read
-  into ``answer_data``, and the top's shift branch spreads 0.736 ns at slow
-  against its window of 0.8 ns (branch window check, run 020).
+* Lane setup is +0.0126 ns at slow (run 023), on the capture SRAM's read into
+  ``trace_read_data``. The SRAM's clock-to-output at slow takes most of the
+  cycle, and its clock already joins the tree three levels above its
+  registers. For this release the lane was not rebuilt beyond its ECO, to
+  keep the placement and routing of run 015.
+* Top setup is +0.091 ns at slow (run 026), on the loop trace SRAM's read
+  into ``answer_data``. The SRAM's clock hangs two levels above the nearest
+  register leaf, and clocking it earlier widens the top branch past its
+  0.8 ns window (0.837 ns in run 018).
+* Top hold in the test modes is +0.054 ns at fast (run 026), from
+  ``prdata[5]_reg`` into ``scan_lockup_7`` in shift. The test-mode hold
+  repair works to 0.1 ns, because at 0.2 ns it took 7.37% of the top's area
+  in hold cells (run 025).
+* Flat setup is +0.013 ns at slow (run 026), on the lane's capture SRAM path
+  above.
+
+What remains unchecked or estimated is listed here.
+
 * The top's timing results use the lanes' Liberty views, with the port
   budgets counted from the top's own mean clock arrival. ``make flat-timing``
-  times both levels flat, and on runs 015 and 020 its worst setup is
-  +0.015 ns (func, slow) and its worst hold +0.038 ns (shift, fast).
+  times both levels flat, and on the lane of run 023 and the top of run 026
+  its worst setup is +0.013 ns (func, slow) and its worst hold +0.054 ns
+  (func, fast).
 * The flat check gives the paths from ``rst_n`` into a lane in the test
   modes 15 ns, the sum of the two levels' 7.5 ns bounds, because the top's
   bound alone would leave a lane's reset tree no time at all.
@@ -481,13 +508,9 @@ and four-state). What remains thin or unchecked is listed here.
   controller, the branch gate enables, the clock switch's own flip-flops and
   the synchronizers on the free ``clk``) are plain flip-flops in no chain.
   They are not tested by scan.
-* Runs 015 and 020 signed off the streams before fill. The filled streams of
-  the same layouts passed sign-off's drc (with density) and lvs in run 024,
-  but no whole sign-off run has read them yet, so the top's ``levels`` check
-  has not been run on them.
 * The timing figures of this guide and of sign-off leave out the fill. Its
   effect is estimated in `Fill and timing`_ with the fill held at ground, and
-  costs the top's setup up to 0.017 ns.
+  costs the top's setup up to 0.011 ns (run 026).
 * The lane's TopMetal2 fill keeps clear of the top's chip grid as the top's
   routed DEF draws it, so a new top grid needs a new lane fill and a new
   lane sign-off.
