@@ -317,3 +317,25 @@ area in um2.
      - 0
      - 141,683
      - 025-top-candidate
+   * - 026
+     - both
+     - 02d43ce
+     - sign-off of the release layouts (SIGNOFF PASS at both levels) and every own check
+     - +0.091
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 134,823
+     - 026-release-1.0.1
+   * - 027
+     - both
+     - 02d43ce
+     - two clean-clone make signoff runs (PASS, identical layouts), --release (PASS), a perturbed top (all design checks pass)
+     - +0.091
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 134,823
+     - 027-release-runs

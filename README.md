@@ -161,9 +161,8 @@ check of the final netlists and the timing of both levels with their fill
 extracted. It then collects the hand-off results and writes the SHA-256 of
 both GDS files, held to the files that sign-off read, to `build/views/gds.sha256`
 (`make gds-checksums`).
-It needs no variable set by hand. At 6 threads the lane takes about 45
-minutes, the top about 25, and the two sign-off runs and the own checks about
-30 more. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
+It needs no variable set by hand. At 6 threads it took 58 minutes in a clean
+clone of 02d43ce, two such runs side by side (run 027). `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
 the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
 settings.
@@ -183,6 +182,36 @@ report, a review or a failing test, written in its commit message. One such
 change followed: the loop filter registers its scaled terms in stage 3 and each
 launch copy steps its own integer phase (commits d9304ab and ff1dedd), for the
 -5.011 ns setup path of run 012, with the latency kept at 7 cycles.
+
+## Release 1.0.1
+
+Release 1.0.1 is the commit tagged `release-1.0.1`, the one that completes this
+section. Its layouts are the lane of run 023 and the top of run 026, from the
+flow at commit 02d43ce; later commits change only documents and run records.
+It fixes the top's rebuild (run 021): the top now rebuilds to the same layout
+from its commit, the north strip has room at every lane's north pins, the
+handed-off GDS is the filled stream that sign-off judges with the density
+rules, and the hand-off timing equals sign-off's.
+
+| Check | Result |
+|---|---|
+| `make signoff` in two clean clones of 02d43ce, lock beside each, 6 threads | PASS at both levels (lane 29 checks, top 32) and every own check, in 3,504 s and 3,484 s |
+| Layouts of the two clones and of run 026 | byte-identical `final.def` at both levels, and identical filled GDS |
+| `signoff run signoff/lane.toml --release` | SIGNOFF PASS, 29 checks |
+| `signoff run signoff/scu.toml --release` | SIGNOFF PASS, 32 checks |
+| Top rebuilt with a perturbed global placement | every design check passes (setup +0.085 ns, hold +0.039 ns, drop 0.706%); `record` fails, since it is another layout |
+
+The handed-off streams, each equal to the file that its sign-off read:
+
+    bcb37746e34f8ad65143fe513a32e3fa75bc7777620c0169162114d901d32584  build/lane/views/scu_lane.gds
+    97fa4907db6e8da289503295b9f171a3cb864398b0e453fee539ebc249b83d7e  build/scu/views/keatite_scu.gds
+
+Run 027 records these runs, with their output in `runs/excerpts/027-*.txt`.
+Runs 021 to 026 record the failed rebuild of release 1.0 and each fix. The
+tools were the same as for release 1.0: signoff 1.6d, OpenROAD 26Q2, Yosys 0.69
+with `read_slang`, KLayout 0.30.8, Verilator 5.046, Icarus Verilog 13.0,
+SymbiYosys 0.68 and Python 3.11, with the IHP SG13G2 kit under `$PDK_ROOT` and
+the OpenROAD-flow-scripts platform under `$FLOW_HOME`.
 
 ## Release 1.0
 
