@@ -82,7 +82,7 @@ buffers, hold cells and diodes, which the estimate does not.
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review tables (R-1 to R-20,
-FR-1 to FR-4, each with the run that covers it); the reference model and the
+FR-1 to FR-4, each with the run that covers it, and FR-4 stated as not covered); the reference model and the
 self-checking testbench; coverage; mutants, with a proof for each survivor;
 constraints for func, shift and capture at both levels; the outline at the
 specification's utilizations (a lane of 904 x 605 um with its SRAMs along its
@@ -110,7 +110,7 @@ Margins that remain thin, each at its cause:
 - Top hold in the test modes, +0.054 ns at fast (run 026): `prdata[5]_reg`
   into `scan_lockup_7` in shift. The test-mode repair works to 0.1 ns; at 0.2 ns
   it took 7.37% of the top's area in hold cells (run 025).
-- Flat setup, +0.013 ns (run 026), on the lane's capture SRAM path above.
+- Flat setup, +0.013 ns (run 026), on the same capture SRAM path in every lane.
 
 Known weaknesses, listed and left as they are:
 
