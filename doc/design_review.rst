@@ -8,7 +8,10 @@ hazards. Each finding below was shown with a failing case. The architecture
 was fixed as the table says, and the specification (*Keatite-SCU
 specification*) describes the fixed design. A second round of cases on the
 same architecture is entered as R-16 to R-20, and the review of the revised
-floorplan, with the SRAMs along each lane's north edge, as FR-1 to FR-4.
+floorplan, with the SRAMs along each lane's north edge, as FR-1 to FR-4. The
+fail mask of release 1.1, a functional ECO on the released layouts, was
+reviewed the same way before any ECO script was written, and its cases are
+entered under Fail mask ECO as EC-1 to EC-10.
 
 The last column names the test or run that covers each finding, with its
 result. The results are those of release 1.0.1, whose layouts are the lane of
@@ -322,3 +325,121 @@ Findings
      - Not covered. No check reads where the scan port buffers are placed. The
        top floorplan drops every row piece in the end channels, so the placer
        can put nothing there.
+
+Fail mask ECO
+-------------
+
+The cases were worked through the specification of ``FAIL_MASK``
+(*Keatite-SCU interface*, Fail mask) and the RTL patch, in a directed
+testbench on the patched RTL, in the same testbench on the released top
+netlist around the patched lane, and in timing of the released lane's final
+database. E is the edge at which the lane samples the mask write. Cases that
+hold are listed with the test that keeps them so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC-1
+     - The released top netlist around the patched lane answers PSLVERR at
+       ``0x801C + 0x2000 n`` for every lane: reads return 0 and writes are
+       lost, because the top's APB decode (``lane_target``) still ends the
+       lane registers at word 6. An ECO of the lane alone leaves the register
+       out of reach.
+     - serious
+     - The top gets a functional ECO as well: the decode's cone, which
+       reaches ``pready``, ``pslverr``, ``requesting`` and the enable of the
+       bridge's hold gate, is patched in the released top database. The
+       lane's pins and outline do not change, so the lanes stay in place.
+     - Equivalence and gate-level bench of the top ECO's sign-off.
+   * - EC-2
+     - The released bench fails on the patched RTL: ``apb`` expects PSLVERR
+       at 0x801C and 0xA01C, the model decodes lane words only up to 6 and
+       has no mask, and no test writes the mask, so a mutant of the mask logic
+       would survive.
+     - serious
+     - The bench patch takes those addresses out of the unmapped list, adds
+       the mask to the model and adds a test built from the interface's table
+       of cases.
+     - Bench, coverage and mutants of both ECO configurations.
+   * - EC-3
+     - Copying the changed registers' whole fan-in cones places 211 gates and
+       8 flops (``capture_fail`` 61, ``reg_rsp_rdata[7:0]`` 140,
+       ``fail_mask`` 16), against the goal of 150 added cells, and 72 of the
+       gates duplicate logic that unchanged registers keep using.
+     - minor
+     - The ECO takes from the released netlist every net whose function the
+       new cone needs and copies only the rest, and proves the patched
+       netlist equal to the new synthesis before it touches the layout.
+     - Frozen and goals items of the lane ECO's sign-off.
+   * - EC-4
+     - The lane's chain file is written only by the scan stitching, which the
+       ECO does not run, so the unit chain definitions and the scan shift
+       simulation would read the released chains, one flop short in each.
+     - serious
+     - The ECO inserts each new flop ahead of its chain's lockup latch and
+       writes the lane's chain file again. Each lane chain grows by one and
+       each unit chain by four, so the chains stay balanced.
+     - Unit chain definitions (``make views-chains``) and the scan shift own
+       check on the ECO netlists.
+   * - EC-5
+     - 143 of the lane's 255 clock leaves already drive 8 sinks, the fanout
+       limit. Ungated leaves near the fail logic have 15 free places, with
+       arrivals of 0.945 to 0.980 ns at fast inside the lane's 0.896 to
+       0.993 ns.
+     - minor
+     - Each mask flop joins the nearest leaf of the free-running clock that
+       has room, so that no leaf passes 8.
+     - Sign-off clocks and electrical items, branch windows and clock slew own
+       checks.
+   * - EC-6
+     - Hold at the new flops in shift at fast: the released scan inputs have
+       +0.051 ns at worst and leaf arrivals differ by up to 0.097 ns, so an
+       unrepaired path from a chain neighbour into a new flop can go negative.
+     - minor
+     - The ECO repairs hold with the scan enable free, as the released timing
+       ECO does.
+     - Sign-off slack, shift at fast.
+   * - EC-7
+     - ``TRACE_STATUS`` [23:20] keeps the lane bits of the last trigger after
+       a rearm, so a test that reads them without ``triggered`` set reads
+       stale bits.
+     - minor
+     - Released behaviour, kept. The interface says that the bits hold the
+       lanes of the last trigger.
+     - Bench test of the fail mask, which reads the bits only with
+       ``triggered`` set.
+   * - EC-8
+     - The specification's section on expected data and fail flags still
+       defines ``capture_fail`` without the mask, and the model is written
+       from it.
+     - minor
+     - The specification names the mask there.
+     - Not covered by a test. The specification was read against the
+       interface.
+   * - EC-9
+     - Cases that hold on the patched RTL: a mismatch in the word of E+1 is
+       reported and one in the word of E+2 masked (and the mirror when a bit
+       is cleared), every word after ``pready`` uses the new mask,
+       ``freeze_fail`` with every failing pin masked gives no trigger, a mask
+       written during the post-trigger count leaves the freeze and the lane
+       bits, ``presetn`` alone keeps the mask and ``rst_n`` clears it, a W1C
+       clear on a masked pin wins, bits 31:8 read 0.
+     - none
+     - None needed.
+     - Bench test of the fail mask, and ``apb``, ``reset_core`` and
+       ``reset_apb``.
+   * - EC-10
+     - Setup of the changed paths: ``capture_fail`` leaves its flop through
+       the released port buffer at +1.91 ns (func, slow), its D input has
+       +4.97 ns and the read data +2.11 ns for one more gate and up to about
+       500 um of wire from a mask flop.
+     - none
+     - None needed, as long as the ECO keeps the released flops and port
+       buffers.
+     - Sign-off slack, func at slow.

@@ -211,6 +211,8 @@ Word      Name                   Access  Reset      Fields
 0x004     ``FAIL_STATUS``        W1C     0          [7:0] fail seen, pin q in bit q
 0x005     ``OFFSET_LIMIT``       W1C     0          [7:0] offset saturated, pin q in bit q
 0x006     ``TRACE_POINTER``      RO      0          [7:0] write pointer, [8] frozen
+0x007     ``FAIL_MASK``          RW      0          [7:0] mask of local pin q in bit q
+                                                    (release 1.1 on)
 0x010     ``PIN_OFFSET[q]``      RW      W/2        [5:0] offset of local pin q at
                                                     0x010 + q; a write loads it
 0x400     ``CAPTURE_TRACE``      RO      \-         entry a: bits 31:0 at 0x400 + 2a,
@@ -222,3 +224,59 @@ Word      Name                   Access  Reset      Fields
 ``SLIP_STATUS`` direction bits are written when a slip is declared and are not
 cleared by W1C. The trace contents have no reset value: read only entries that
 were written since reset.
+
+Fail mask
+~~~~~~~~~
+
+``FAIL_MASK`` lets a channel compare with unused or known-bad pins left out.
+While bit q is 1, local pin q of the lane reports no fail: its
+``capture_fail`` bit is 0, it sets no ``FAIL_STATUS`` bit, its mismatches do
+not raise ``evt_fail``, so they neither trigger a freeze through
+``CTRL.freeze_fail`` nor count the lane in ``TRACE_STATUS`` [23:20].
+``capture_data``, ``capture_valid``, the latency, slip detection, deskew
+tracking and the phase loop do not depend on the mask. The register resets to
+0 with the core reset (``rst_n``), and ``presetn`` alone leaves it as it is.
+Its APB byte address is ``0x801C + 0x2000 n``, which release 1.0.1 answered as
+unmapped.
+
+The timing is given at the lane bus. Let the lane sample the write request
+(``reg_req_valid`` with ``reg_req_write`` at word 0x007) at rising edge ``E``.
+The register loads at edge ``E+1``, the edge at which the lane also asserts
+``reg_rsp_valid`` for the write. The ``capture_fail`` word that the lane drives
+from edge ``E+1`` is still judged with the old mask, and every word from edge
+``E+2`` on with the new one. At the APB port this means that every
+``capture_fail`` word driven after the write's ``pready`` uses the new mask,
+because the answer crosses back to ``pclk`` through a synchronizer.
+
+``FAIL_STATUS`` and ``evt_fail`` follow ``capture_fail`` one cycle later, so
+they follow the same edges. ``TRACE_STATUS`` [23:20] holds the lanes of the
+last trigger, and a rearm leaves them, so read them only while ``triggered``
+is 1. The cases where the mask meets other events are:
+
+=========================================  ========================================
+Case                                       Outcome
+=========================================  ========================================
+Mask write, and a mismatch on the same     the fail is reported: the word of edge
+pin in the word of edge ``E+1``            ``E+1`` has its ``capture_fail`` bit,
+                                           ``FAIL_STATUS`` sets at ``E+2`` and the
+                                           lane counts at the trigger
+Mask write, and a mismatch on the same     the fail is masked
+pin in the word of edge ``E+2``
+Write that clears a mask bit               the pin reports again from the word of
+                                           edge ``E+2``; the word of ``E+1`` is
+                                           still masked
+Mask write while the pin's ``FAIL_STATUS`` the status bit stays set; only a W1C
+bit is set                                 write clears it
+W1C clear of ``FAIL_STATUS`` on a masked   the clear wins, since a masked pin
+pin                                        raises no event
+Mask written after a fail has triggered    the post-trigger count and the freeze
+the trace                                  go on, and ``TRACE_STATUS`` keeps its
+                                           lane bits
+``CTRL.freeze_fail`` with every failing    no trigger: ``TRACE_STATUS.triggered``
+pin masked                                 stays 0
+Lane trace frozen                          the mask still applies and can still be
+                                           written and read
+=========================================  ========================================
+
+The lane bus carries one request at a time, so a mask write never meets a
+``FAIL_STATUS`` clear of the same lane in the same cycle.

@@ -107,6 +107,9 @@ north edge and the valid at the top, and both are delayed to meet L3.
 ``capture_fail[p]`` in cycle ``c`` is 1 when the matching ``expect_valid`` was
 1 and any of the four captured bits of pin ``p`` differs from its expected bit.
 It is 0 whenever the matching ``expect_valid`` was 0 or ``capture_valid`` is 0.
+From release 1.1 it is also 0 while the pin's bit of its lane's ``FAIL_MASK``
+is 1, with the timing given in the interface (*Keatite-SCU interface*, Fail
+mask).
 
 Capture valid
 ~~~~~~~~~~~~~
