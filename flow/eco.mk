@@ -27,3 +27,46 @@ ECO_MAKE = $(MAKE) --no-print-directory LANE=$(ECO)/lane SCU=$(ECO)/scu LANE_ROU
 
 eco-synth: eco-source
 	@$(ECO_MAKE) $(ECO)/lane/synth.v $(ECO)/scu/synth.v
+
+# The ECO stage of each level, on the released final database, in the ECO's own make (LANE and SCU set to its folders)
+ifeq ($(LANE),$(ECO)/lane)
+ECO_STAGE := flow/eco_functional.tcl flow/eco_netlist.py flow/scan_chains.tcl
+
+$(LANE)/functional.stamp: $(LANE)/synth.v FORCE
+	@$(STAMP) $@ "$(BACKEND_THREADS)" $< $(RELEASE_LANE)/final.odb $(RELEASE_LANE)/views/chains.txt \
+	  $(RELEASE_LANE)/views/scu_lane_slow.spef $(RELEASE_LANE)/views/scu_lane_fast.spef $(ECO_STAGE) $(LANE_BACKEND)
+$(LANE)/functional.odb: $(LANE)/functional.stamp
+	@$(LANE_BACKEND_ENV) RELEASE_DIR=$(RELEASE_LANE) $(RUN) eco $(LANE)/logs/functional.log $(BACKEND_OPENROAD) flow/eco_functional.tcl
+
+# The top takes the new lane's timing views; its grid and feed points are the release's
+$(SCU)/functional.stamp: $(SCU)/synth.v $(LANE_VIEWS) FORCE
+	@$(STAMP) $@ "$(BACKEND_THREADS)" $< $(RELEASE_SCU)/final.odb $(RELEASE_SCU)/views/chains.txt \
+	  $(RELEASE_SCU)/views/keatite_scu_slow.spef $(RELEASE_SCU)/views/keatite_scu_fast.spef \
+	  $(LANE_VIEWS_DIR)/scu_lane_slow.lib $(LANE_VIEWS_DIR)/scu_lane_fast.lib $(ECO_STAGE) $(SCU_BACKEND)
+$(SCU)/functional.odb: $(SCU)/functional.stamp
+	@cp $(RELEASE_SCU)/power_sources.toml $(SCU)/power_sources.toml
+	@$(SCU_BACKEND_ENV) RELEASE_DIR=$(RELEASE_SCU) $(RUN) eco $(SCU)/logs/functional.log $(BACKEND_OPENROAD) flow/eco_functional.tcl
+
+else
+
+# Both levels after the ECO, to GDS and views, once the release is built
+eco-lane: eco-source lane-final lane-views scu-final scu-views
+	@$(ECO_MAKE) lane-final
+eco-backend: eco-source lane-final lane-views scu-final scu-views
+	@$(ECO_MAKE) backend
+
+# Sign off both ECO configurations whole, then run the own checks, the hand-off drop results, index and checksums on them
+eco-signoff: eco-backend
+	@status=0; \
+	echo "signoff: lane after the ECO"; $(SIGNOFF) run signoff/lane_eco.toml || status=1; \
+	echo "signoff: top after the ECO"; $(SIGNOFF) run signoff/scu_eco.toml || status=1; \
+	echo "signoff: own checks after the ECO"; $(ECO_MAKE) -k own-checks || status=1; \
+	echo "signoff: ECO hand-off"; $(ECO_MAKE) views-chains views-ir views-index gds-checksums || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: ECO FAIL, see above"; exit 1; fi; \
+	echo "signoff: ECO PASS, both levels and every own check"
+
+# The ECO's hand-off views
+eco-views: eco-backend
+	@$(ECO_MAKE) views
+views: eco-views
+endif
