@@ -6,8 +6,8 @@ CI_OUT := build/ci
 .PHONY: ci ci-function ci-early ci-selftest
 
 # Run what every landing must pass, one step at a time, and count the steps that passed
-CI_STEPS ?= ci-function ci-flow ci-early ci-floorplan ci-selftest four-state four-state-selftest \
-  mutant-proofs mutant-proofs-selftest ci-count-selftest
+CI_STEPS ?= ci-function ci-eco-function ci-flow ci-early ci-floorplan ci-selftest four-state four-state-selftest \
+  mutant-proofs mutant-proofs-selftest eco-netlist-selftest ci-count-selftest
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -34,6 +34,14 @@ ci-function:
 	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane-function
 	@echo "CI: lock, design, bench, coverage and mutants at the top level"
 	$(SIGNOFF) run signoff/scu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/scu-function
+
+# The same on the design with the ECO's patches applied
+.PHONY: ci-eco-function
+ci-eco-function: eco-source
+	@echo "CI: lock, design, bench, coverage and mutants at the lane level, after the ECO"
+	$(SIGNOFF) run signoff/lane_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane-eco-function
+	@echo "CI: lock, design, bench, coverage and mutants at the top level, after the ECO"
+	$(SIGNOFF) run signoff/scu_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/scu-eco-function
 
 # Hold the constraints of both levels to the limits before routing
 ci-early: ci-flow

@@ -14,7 +14,7 @@ CHECK_CORNERS := slow fast
 .PHONY: flat-timing branch-windows clock-slew hold-buffers scan-shift shift-ir floorplan-final four-state-final
 .PHONY: flat-timing-selftest branch-windows-selftest clock-slew-selftest hold-buffers-selftest scan-shift-selftest shift-ir-selftest
 
-# Build both levels to GDS and views, sign each off whole, then run the own checks
+# Build both levels to GDS and views, sign each off whole, then run the own checks, and the same after the ECO
 # The back end writes the chain definitions on the way. Every step below runs even after a failure, so that one run shows all that is open.
 signoff: lane-final lane-views scu-final scu-views
 	@status=0; \
@@ -22,8 +22,9 @@ signoff: lane-final lane-views scu-final scu-views
 	echo "signoff: top"; $(SIGNOFF) run signoff/scu.toml || status=1; \
 	echo "signoff: own checks"; $(MAKE) --no-print-directory -k own-checks || status=1; \
 	echo "signoff: hand-off drop results, index and GDS checksums"; $(MAKE) --no-print-directory views-ir views-index gds-checksums || status=1; \
+	echo "signoff: the fail mask ECO"; $(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; exit 1; fi; \
-	echo "signoff: PASS, both levels and every own check"
+	echo "signoff: PASS, both levels and every own check, before and after the ECO"
 
 # Own checks on the signed-off layouts, netlists and parasitics
 own-checks: flat-timing branch-windows clock-slew hold-buffers scan-shift shift-ir floorplan-final four-state-final

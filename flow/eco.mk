@@ -28,9 +28,25 @@ ECO_MAKE = $(MAKE) --no-print-directory LANE=$(ECO)/lane SCU=$(ECO)/scu LANE_ROU
 eco-synth: eco-source
 	@$(ECO_MAKE) $(ECO)/lane/synth.v $(ECO)/scu/synth.v
 
+# Find the lane's patch against the released synthesis, and show that the final proof fails when the
+# simulation has too few vectors to tell nets apart, so that nets are taken that compute something else
+ECO_CHECK := $(ECO)/check
+ECO_CHECK_ARGS = --start $(LANE)/synth.v --synth $(ECO)/lane/synth.v --masters $(ECO_CHECK)/masters.txt \
+  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --inserted-port 'scan_out*'
+.PHONY: eco-netlist-check eco-netlist-selftest
+eco-netlist-check: eco-synth $(LANE)/place.odb
+	@MASTERS_DB=$(LANE)/place.odb MASTERS_OUT=$(ECO_CHECK)/masters.txt \
+	  $(RUN) masters $(ECO_CHECK)/masters.log openroad -exit -no_init flow/eco_masters.tcl
+	@$(RUN) eco-netlist $(ECO_CHECK)/eco_netlist.log python3 flow/eco_netlist.py $(ECO_CHECK_ARGS) \
+	  --work $(ECO_CHECK)/proofs --out $(ECO_CHECK)/edits.tcl --report $(ECO_CHECK)/report.txt
+eco-netlist-selftest: eco-netlist-check
+	@scripts/expect_failure.sh $(ECO_CHECK)/selftest.log "differs" python3 flow/eco_netlist.py $(ECO_CHECK_ARGS) \
+	  --vectors 1 --work $(ECO_CHECK)/selftest --out $(ECO_CHECK)/selftest/edits.tcl --report $(ECO_CHECK)/selftest/report.txt
+
 # The ECO stage of each level, on the released final database, in the ECO's own make (LANE and SCU set to its folders)
 ifeq ($(LANE),$(ECO)/lane)
-ECO_STAGE := flow/eco_functional.tcl flow/eco_netlist.py flow/scan_chains.tcl
+ECO_STAGE := flow/eco_functional.tcl flow/eco_netlist.py flow/eco_masters.tcl flow/scan_chains.tcl
 
 $(LANE)/functional.stamp: $(LANE)/synth.v FORCE
 	@$(STAMP) $@ "$(BACKEND_THREADS)" $< $(RELEASE_LANE)/final.odb $(RELEASE_LANE)/views/chains.txt \

@@ -4,6 +4,7 @@ source $::env(CONFIG)
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/backend_$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/scan_chains.tcl
+source $::env(FLOW_DIR)/eco_masters.tcl
 source $::env(FLOW_DIR)/flow_sdc.tcl
 source $::env(FLOW_DIR)/report_stage.tcl
 set out $::env(OUT_DIR)
@@ -45,17 +46,7 @@ foreach net [$block getNets] {
 
 # Write the released netlist and the pin directions of every master
 write_verilog $out/eco/start.v
-set stream [open $out/eco/masters.txt w]
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        puts $stream "[$master getName] [$mterm getName] [string tolower [$mterm getIoType]]"
-      }
-    }
-  }
-}
-close $stream
+write_master_pins $out/eco/masters.txt
 
 # Find the patch and prove it against the patched synthesis
 set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -14,6 +14,22 @@ synth = "build/eco/scu/synth.v"
 odb = "build/eco/scu/final.odb"
 gds = "build/eco/scu/views/keatite_scu.gds"
 
+# The released top is the start. The APB decode of the lane registers takes word 0x007 in, so a few
+# gates of the APB slave change; every released cell stays where it is and the clock tree is untouched.
+[frozen]
+start = "build/scu/final.odb"
+keep = ["pins", "outline", "placement", "clock_tree"]
+reason = "functional ECO on the released top: the APB slave's decode of the lane words gains word 0x007, which changes the next state of pready, pslverr, requesting and the bridge's hold gate enable; the lanes' pins and outline do not change, so the top's ports, outline, placement and clock tree stay as released"
+
+# Estimates made before the first ECO run: the decode's cone and no released cell moved
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # The filled stream of the whole die, as handed off
 [decks]
 density = true
