@@ -81,6 +81,12 @@ eco-signoff: eco-backend
 	if [ $$status -ne 0 ]; then echo "signoff: ECO FAIL, see above"; exit 1; fi; \
 	echo "signoff: ECO PASS, both levels and every own check"
 
+# Copy the cells that each ECO stage removed into the sign-off configurations, to be reviewed and committed
+.PHONY: eco-frozen-lists
+eco-frozen-lists:
+	cp $(ECO)/lane/frozen_except.toml signoff/lane_eco_removed.toml
+	cp $(ECO)/scu/frozen_except.toml signoff/scu_eco_removed.toml
+
 # The ECO's hand-off views
 eco-views: eco-backend
 	@$(ECO_MAKE) views

@@ -1,5 +1,5 @@
 # Keatite-SCU lane partition after the fail mask ECO, implementation settings
-include = "signoff/lane.limits.toml"
+include = ["signoff/lane.limits.toml", "signoff/lane_eco_removed.toml"]
 design = "$eco_src/designs/lane.json"
 patience = 2
 
@@ -16,7 +16,7 @@ gds = "build/eco/lane/views/scu_lane.gds"
 [frozen]
 start = "build/lane/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "functional ECO on the released lane: the top places the lane four times and is not rebuilt, so its pins and outline stay, and no released cell moves"
+reason = "functional ECO on the released lane: the top places the lane four times and is not rebuilt, so its pins and outline stay, and no released cell moves. The excepted cells (signoff/lane_eco_removed.toml) are the released logic that the patched fail flags and read data no longer use, removed as dead"
 
 # Estimates made before the first ECO run: the fail mask register and its read path, the masked fail
 # flags, repair of the new cells, and no released cell moved

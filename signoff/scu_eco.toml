@@ -1,5 +1,5 @@
 # Keatite-SCU top level after the fail mask ECO, implementation settings
-include = ["signoff/scu.limits.toml", "signoff/scu_power.toml"]
+include = ["signoff/scu.limits.toml", "signoff/scu_power.toml", "signoff/scu_eco_removed.toml"]
 design = "$eco_src/design.json"
 patience = 4
 
@@ -19,7 +19,7 @@ gds = "build/eco/scu/views/keatite_scu.gds"
 [frozen]
 start = "build/scu/final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
-reason = "functional ECO on the released top: the APB slave's decode of the lane words gains word 0x007, which changes the next state of pready, pslverr, requesting and the bridge's hold gate enable; the lanes' pins and outline do not change, so the top's ports, outline, placement and clock tree stay as released"
+reason = "functional ECO on the released top: the APB slave's decode of the lane words gains word 0x007, which changes the next state of pready, pslverr, requesting and the bridge's hold gate enable; the lanes' pins and outline do not change, so the top's ports, outline, placement and clock tree stay as released. The excepted cells (signoff/scu_eco_removed.toml) are the released decode logic that the new decode no longer uses, removed as dead"
 
 # Estimates made before the first ECO run: the decode's cone and no released cell moved
 [[goal]]
