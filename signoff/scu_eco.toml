@@ -19,7 +19,8 @@ gds = "build/eco/scu/views/keatite_scu.gds"
 [frozen]
 start = "build/scu/final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
-reason = "functional ECO on the released top: the APB slave's decode of the lane words gains word 0x007, which changes the next state of pready, pslverr, requesting and the bridge's hold gate enable; the lanes' pins and outline do not change, so the top's ports, outline, placement and clock tree stay as released. The excepted cells (signoff/scu_eco_removed.toml) are the released decode logic that the new decode no longer uses, removed as dead"
+layers = ["TopMetal1", "TopMetal2"]
+reason = "functional ECO on the released top: the APB slave's decode of the lane words gains word 0x007, which changes the next state of pready, pslverr, requesting and the bridge's hold gate enable; the lanes' pins and outline do not change, so the top's ports, outline, placement and clock tree stay as released. The supply layers stay as released, while the 34 rerouted nets and their neighbours change wires and vias on Metal1 to Metal5, so those layers are not held; nor is the netlist, which gains 15 cells and loses 4. The excepted cells (signoff/scu_eco_removed.toml) are the released decode logic that the new decode no longer uses, removed as dead"
 
 # Estimates made before the first ECO run: the decode's cone and no released cell moved
 [[goal]]

@@ -1,0 +1,51 @@
+# Fail mask ECO
+
+Release 1.1 adds one register to every lane, `FAIL_MASK` at lane word 0x007.
+While bit q is 1, local pin q reports no fail: its `capture_fail` bit is 0, it
+sets no `FAIL_STATUS` bit and it raises no `evt_fail`, so it neither freezes
+the traces nor counts at the trigger. The register and its timing are
+specified in `doc/interface.rst` (Fail mask).
+
+The change is made as an ECO on the layouts of release 1.0.1. The released
+RTL, testbench and flow scripts stay as they are, so `make` still rebuilds
+release 1.0.1, and the patches in this folder hold every source change:
+
+| Patch | Changes |
+|---|---|
+| `rtl.patch` | lane register block, fail flags and lane top (the register and the mask), and the top's APB decode, which must pass lane word 0x007 on to the lanes |
+| `bench.patch` | reference model, testbench and the bench lists of `design.json` and `designs/lane.json` |
+
+## How make applies it
+
+`make eco-source` copies `rtl/`, `tb/`, `model/`, `design.json` and
+`designs/` to `build/eco/src`, applies every patch here in name order, and
+stops on a patch that does not apply exactly. The copy's design descriptions
+then name the copied files, and `signoff/lane_eco.toml` and
+`signoff/scu_eco.toml` read them.
+
+The layouts follow in `build/eco/lane` and `build/eco/scu`, where the
+release's own stage rules run on the patched RTL. For each level, the ECO
+stage (`flow/eco_functional.tcl`) starts from the released `final.odb`:
+
+1. The patched RTL is synthesized as the release was.
+2. `flow/eco_netlist.py` finds the register inputs whose function changed, by
+   simulation, and proves every other input unchanged with a SAT miter in
+   Yosys. It builds each changed cone from the nets that the released netlist
+   already has, adding only the gates it lacks, and proves the patched netlist
+   equal to the new synthesis before any edit.
+3. The new cells are placed at their neighbours and legalized around released
+   cells that are locked in place. Each mask flop joins a leaf of the
+   free-running clock that has room, and one flop goes into each of the lane's
+   eight chains, ahead of the neighbour that lengthens the chain least.
+4. Logic left without a load is removed, nets past the fanout limit are split,
+   and hold is mended at the inputs that have new paths.
+5. The changed nets are routed incrementally, then antennas are repaired and
+   the fill is put back.
+
+The stage writes `functional.odb`, from which the release's final, extraction,
+fill, GDS and view stages run unchanged. The cells it removes are listed as
+exceptions to the frozen placement in `signoff/*_eco_removed.toml`, which
+`make eco-frozen-lists` copies from the stage's output.
+
+`make signoff` builds and signs off release 1.0.1 first and then the ECO
+(`make eco-signoff`). `make views` writes the hand-off views of both.
