@@ -11,6 +11,61 @@ macro, feed its supply grid from above and connect its ports as described
 here. What the ports and registers do is in the interface description
 (*Keatite-SCU interface*).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the per-pin fail mask, one register in every lane
+(``FAIL_MASK``, lane word 0x007, APB byte address ``0x801C + 0x2000 n``).
+While a pin's bit is 1, the pin reports no fail at ``capture_fail``, in
+``FAIL_STATUS``, at the trace trigger or in the lane count of
+``TRACE_STATUS``. Its reset, its timing and the cases where it meets other
+events are given in the interface description (*Keatite-SCU interface*,
+Fail mask). Software must write the mask again after every core reset. Until
+release 1.1 the address answered with PSLVERR.
+
+The layouts of release 1.1 are those of release 1.0.1 with a functional ECO
+(run 028). The outline, the pins and their order, the power grid and every
+released cell's place are unchanged at both levels, so the block drops into
+the same floorplan. What changes for you:
+
+=================================  ==================================================
+Item                               Release 1.1
+=================================  ==================================================
+Views of the lane                  ``build/eco/lane/views/``
+Views of the top                   ``build/eco/scu/views/``
+Unit chain definitions, IR, index  ``build/eco/views/``
+Lane chain length                  199 flip-flops (198 before)
+Unit chain length                  902 (chains 0, 1 and 3 to 6), 901 (chains 2 and 7)
+Full scan load                     902 ``scan_clk`` cycles (36.08 us)
+=================================  ==================================================
+
+Each view has the name and format given under `Hand-off views`_, with
+``build/eco/LEVEL`` in place of ``build/LEVEL`` and ``build/eco/views`` in
+place of ``build/views``. Read the chain definitions of release 1.1 again,
+because each lane chain has one more flip-flop, in another place in each
+chain. ``make signoff`` builds and signs off release 1.0.1 and then release
+1.1, and ``make views`` writes the views of both.
+
+The timing of release 1.1, from its hand-off timing summaries (run 028), in
+ns:
+
+=======  ======  ==========  =========  =========  ========
+Mode     Corner  Lane setup  Lane hold  Top setup  Top hold
+=======  ======  ==========  =========  =========  ========
+func     slow    +0.016      +0.174     +0.091     +0.292
+func     typ     +0.489      +0.109     +0.637     +0.157
+func     fast    +0.687      +0.050     +0.959     +0.086
+shift    slow    +0.016      +0.174     +0.091     +0.275
+shift    typ     +0.489      +0.109     +0.631     +0.136
+shift    fast    +0.687      +0.050     +0.953     +0.054
+capture  slow    +0.016      +0.174     +0.091     +0.275
+capture  typ     +0.489      +0.109     +0.631     +0.136
+capture  fast    +0.687      +0.050     +0.953     +0.054
+=======  ======  ==========  =========  =========  ========
+
+The rest of this guide describes release 1.0.1. Its figures hold for release
+1.1 except where this section gives others.
+
 Outline
 -------
 

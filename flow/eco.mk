@@ -3,7 +3,7 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(sort $(shell find rtl tb model designs -type f)) design.json
+ECO_SOURCES = $(sort $(shell find rtl tb model verif designs -type f)) design.json
 RELEASE_LANE := build/lane
 RELEASE_SCU := build/scu
 LANE_ECO_SIGNOFF := build/signoff/lane_eco
@@ -27,6 +27,11 @@ ECO_MAKE = $(MAKE) --no-print-directory LANE=$(ECO)/lane SCU=$(ECO)/scu LANE_ROU
 
 eco-synth: eco-source
 	@$(ECO_MAKE) $(ECO)/lane/synth.v $(ECO)/scu/synth.v
+
+# Prove the surviving mutants of the patched design unobservable, from the patched copy
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: eco-source
+	cd $(ECO_SRC) && verif/mutants/run_proofs.sh $(CURDIR)/$(ECO)/mutant-proofs
 
 # Find the lane's patch against the released synthesis, and show that the final proof fails when the
 # simulation has too few vectors to tell nets apart, so that nets are taken that compute something else

@@ -13,7 +13,7 @@ parser.add_argument("patches", nargs="+")
 args = parser.parse_args()
 
 out = pathlib.Path(args.out)
-copied = ["rtl", "tb", "model", "design.json", "designs"]
+copied = ["rtl", "tb", "model", "verif", "design.json", "designs"]
 
 # Copy the released sources
 if out.exists():

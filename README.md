@@ -183,6 +183,50 @@ change followed: the loop filter registers its scaled terms in stage 3 and each
 launch copy steps its own integer phase (commits d9304ab and ff1dedd), for the
 -5.011 ns setup path of run 012, with the latency kept at 7 cycles.
 
+## Release 1.1
+
+Release 1.1 adds a per-pin fail mask to every lane (`FAIL_MASK`, lane word
+0x007), so that a channel can compare with unused or known-bad pins left out.
+It is a functional ECO on the layouts of release 1.0.1, made as the
+specification's ECO rules ask: `rtl/`, `tb/` and the flow scripts of release
+1.0.1 are unchanged, so `make` still rebuilds release 1.0.1, and every source
+change is a patch in `eco/` (see `eco/README.md`). The ECO stage
+(`flow/eco_functional.tcl`) starts from each level's released routed
+database. Both levels need it, because the top's APB decode must also pass lane
+word 0x007 to the lanes (review finding EC-1 in `doc/design_review.rst`).
+
+| Figure (sign-off `frozen`, run 028) | Lane | Top |
+|---|---|---|
+| Cells added | 119 (goal at most 150) | 15 (goal at most 40) |
+| Cells removed | 76 | 4 |
+| Cells resized | 0 | 0 |
+| Cells moved | 0 (goal 0) | 0 (goal 0) |
+| Nets rerouted | 516 | 99 |
+| Frozen | pins, pin order, outline, placement | pins, outline, placement, clock tree, TopMetal1, TopMetal2 |
+
+The lane's 119 cells are the 8 mask flops, 101 gates of the patch, 9 fanout
+buffers and one delay cell. The 76 removed cells are released logic that the
+new fail flags and read data no longer use, listed as the frozen placement's
+exceptions. The goals were set from estimates before the first ECO sign-off:
+the lane's before any ECO stage had run, the top's after the review showed
+that the top needs an ECO. The top keeps its ports, outline, placement, clock
+tree and supply layers, but not its netlist or Metal1 to Metal5, which the
+15 new cells and the 34 rerouted nets change. The eight mask flops are scan
+flops, one in each lane chain, so every lane chain has 199 flops and the unit
+chains 902 or 901.
+
+| Check on the ECO layouts | Result | Run |
+|---|---|---|
+| Lane setup and hold, with OCV | +0.016 ns (capture SRAM read, as before), +0.050 ns at fast | sign-off, run 028 |
+| Top setup and hold | +0.091 ns, func hold +0.086 ns and test-mode hold +0.054 ns at fast | sign-off, run 028 |
+| Flat setup and hold | +0.016 ns at slow, +0.050 ns at fast | own check, run 028 |
+| Branch windows | top 0.607 ns, lanes 0.676 to 0.684 ns at slow (lane 3 widest); closest edges 6.720 ns apart | own check, run 028 |
+| Clock slew | worst 0.339 ns | own check, run 028 |
+| Hold buffers | lane 3.27%, top 2.65% | own check, run 028 |
+| Scan shift | all 8 unit chains (902 or 901 flops) | own check, run 028 |
+
+Release 1.1 is not yet signed off: see the open items below.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the commit tagged `release-1.0.1`, the one that completes this
