@@ -340,6 +340,53 @@ up to TopMetal1 and adds TopMetal2 fill over the whole die. Both the stream
 and the fill are written without time stamps, so a rerun gives the same bytes
 and the stages after them rerun only when the layout changes.
 
+Functional ECO
+--------------
+
+A functional change after release goes in as an ECO on the released routed
+databases, in ``build/eco/lane`` and ``build/eco/scu``, where the release's own
+stage rules run on the patched RTL (``eco/README.md``). The ECO stage
+(``flow/eco_functional.tcl``) replaces the release's routing, timing ECO and
+nothing else: it reads the level's released ``final.odb`` and writes
+``functional.odb``, and the final, extraction, fill, GDS and view stages then
+run as for the release.
+
+The stage works in this order:
+
+#. It writes the released netlist and calls ``flow/eco_netlist.py`` with the
+   synthesis of the patched RTL. The script simulates both netlists on 65,536
+   random vectors of their registers, macros and input ports to find the
+   register inputs whose function changed, and proves every other input
+   unchanged with a SAT miter in Yosys. A counterexample from a failed proof
+   is added to the vectors and the comparison repeats. Each changed input's
+   cone is then built from the released nets that already compute a needed
+   function, through buffers or one inverter, and only the rest is copied.
+   The patched netlist is proved equal to the new synthesis at every register
+   input and output before any edit. ``make eco-netlist-selftest`` shows the
+   final proof failing when a single vector leaves nets indistinguishable.
+#. New cells are placed at the mean of the placed cells they join. A pin
+   whose function several released nets carry (a buffered reset or write
+   data) joins the nearest of them with room for another load.
+#. Each new register joins the nearest leaf of the free-running clock that
+   drives fewer than 8 loads, counting the tree's dummy loads. It goes into
+   the chain where it adds the least wire, one new register to each chain,
+   ahead of the lockup latch, and the stage writes the level's chain file
+   again.
+#. Cells that no longer drive anything are removed with their diodes, except
+   those that drove nothing in the release (the tree's dummy loads). Nets that
+   the new loads took past 8 loads get a buffer in front of the new loads and
+   the farthest old ones.
+#. Hold is read on the released parasitics at every input with a new path,
+   and each input below the margin gets delay cells while its setup slack
+   stays above 1 ns. New nets have no parasitics there, which reads hold short.
+#. Every released cell is locked while the new cells are legalized, and the
+   nets whose pins changed are routed incrementally, antennas repaired and the
+   fill put back. The stage stops if a released cell moved.
+
+The sign-off configurations ``signoff/lane_eco.toml`` and
+``signoff/scu_eco.toml`` include the same locked limits, and their ``[frozen]``
+tables start from the released databases.
+
 Settings by stage
 -----------------
 

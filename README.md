@@ -224,6 +224,9 @@ chains 902 or 901.
 | Clock slew | worst 0.339 ns | own check, run 028 |
 | Hold buffers | lane 3.27%, top 2.65% | own check, run 028 |
 | Scan shift | all 8 unit chains (902 or 901 flops) | own check, run 028 |
+| Timing with the fill extracted | no endpoint fails; top setup +0.091 to +0.079 ns (an upper estimate) | own check, run 028 |
+| Final floorplan | passes; lane utilization 69.5% after placement and repair (ceiling 70%), top centre 56.1% | own check, run 028 |
+| Four-state | passes, 222 cycles with every control output known | own check, run 028 |
 
 Release 1.1 is not yet signed off: see the open items below.
 
