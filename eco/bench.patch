@@ -4,48 +4,34 @@
      bit [7:0]  slip_run;
      bit [7:0]  slip_seen, slip_dir, fail_seen, offset_limit;
      bit        ambiguous;
-+    bit [7:0]  fail_mask;
-+    bit        mask_request, mask_load;
-+    bit [7:0]  mask_request_data, mask_load_data;
++    bit [7:0]  fail_mask, mask_new;
++    bit        mask_open;
++    bit [7:0]  fail4_new;
    } lane_t;
  
    typedef struct {
-@@ -226,6 +229,11 @@
+@@ -226,6 +229,10 @@
        l.fail_seen = '0;
        l.offset_limit = '0;
        l.ambiguous = 0;
 +      l.fail_mask = '0;
-+      l.mask_request = 0;
-+      l.mask_load = 0;
-+      l.mask_request_data = '0;
-+      l.mask_load_data = '0;
++      l.mask_new = '0;
++      l.mask_open = 0;
++      l.fail4_new = '0;
        s.lane[n] = l;
      endfunction
  
-@@ -495,6 +503,13 @@
-       x.phase_in = s.top.corridor;
-       x.phase_pin = l.phase_in;
-       x.evt_slip = 0;
-+
-+      // fail mask: the request is taken at edge E and the mask loads at E+1
-+      x.mask_request = 0;
-+      x.mask_load = l.mask_request;
-+      x.mask_load_data = l.mask_request_data;
-+      if (l.mask_load) x.fail_mask = l.mask_load_data;
-+
-       for (int q = 0; q < 8; q++) begin
-         int p = 8 * n + q;
-         int b = l.phase_pin + l.offset[q];
-@@ -511,7 +526,7 @@
+@@ -511,7 +518,8 @@
          x.early[q] = early;
          x.late[q] = late;
          x.bits4[q] = l.bits3[q];
 -        x.fail4[q] = l.val3 && (l.bits3[q] != l.exp3[4*q +: 4]);
 +        x.fail4[q] = l.val3 && (l.bits3[q] != l.exp3[4*q +: 4]) && !l.fail_mask[q];
++        x.fail4_new[q] = l.val3 && (l.bits3[q] != l.exp3[4*q +: 4]) && !l.mask_new[q];
  
          // deskew tracker
          if (!l.ctrl[0]) x.votes[q] = 0;
-@@ -717,7 +732,7 @@
+@@ -717,7 +725,7 @@
        if (addr >= 16'h1000 && addr <= 16'h17FC) return 2;
        if (addr[15]) begin
          int word = addr[12:2];
@@ -54,7 +40,7 @@
          if (word >= 'h10 && word <= 'h17) return 2;
          if (word >= 'h400) return 2;
        end
-@@ -779,6 +794,7 @@
+@@ -779,6 +787,7 @@
              if (!trace_valid) dc = '1;
              return {c.frozen, 8'(c.ptr)};
            end
@@ -62,113 +48,125 @@
            default: return 0;
          endcase
        end
-@@ -814,6 +830,13 @@
+@@ -814,6 +823,30 @@
        endcase
      endfunction
  
-+    // A FAIL_MASK write that lane n takes at the next edge. The mask loads from the lane bus and not
-+    // through write(), because its load edge is exact and the APB transfer does not show it.
-+    function void lane_request(int n, bit [7:0] data);
-+      s.lane[n].mask_request = 1;
-+      s.lane[n].mask_request_data = data;
++    // Fail mask writes in flight. The lane takes the new mask at an edge inside the transfer that the
++    // ports do not show, so each word of the transfer may be judged with the old mask or the new one.
++    // The first word seen with the new mask fixes the edge, and every later word keeps the new mask.
++
++    function void mask_write_begin(int n, bit [7:0] data);
++      s.lane[n].mask_open = 1;
++      s.lane[n].mask_new = data;
++    endfunction
++
++    function void mask_write_cancel(int n);
++      s.lane[n].mask_open = 0;
++    endfunction
++
++    // Take the lane's fail word at the port; true when it shows the new mask for the first time
++    function bit mask_resolve(int n, bit [7:0] seen);
++      bit [7:0] valid = {8{capture_valid()}};
++      lane_t l = s.lane[n];
++      if (!l.mask_open || (l.fail4 & valid) == (l.fail4_new & valid) || seen != (l.fail4_new & valid)) return 0;
++      s.lane[n].fail4 = l.fail4_new;
++      s.lane[n].fail_mask = l.mask_new;
++      s.lane[n].mask_open = 0;
++      return 1;
 +    endfunction
 +
      function void write(bit [15:0] addr, bit [31:0] data);
        if (decode(addr) != 2) return;
        if (addr[15]) begin
+@@ -830,6 +863,10 @@
+           3: s.lane[n].slip_seen &= ~data[7:0];
+           4: s.lane[n].fail_seen &= ~data[7:0];
+           5: s.lane[n].offset_limit &= ~data[7:0];
++          7: begin
++            s.lane[n].fail_mask = data[7:0];
++            s.lane[n].mask_open = 0;
++          end
+           default: ;
+         endcase
+         return;
 --- a/tb/keatite_scu_tb.sv
 +++ b/tb/keatite_scu_tb.sv
-@@ -33,6 +33,31 @@
- 
-   keatite_scu dut (.*);
- 
-+  // Lane ports, which stand on the lane's netlist as well
-+  wire [3:0]  lane_req_valid = {dut.u_lane3.reg_req_valid, dut.u_lane2.reg_req_valid, dut.u_lane1.reg_req_valid,
-+                                dut.u_lane0.reg_req_valid};
-+  wire [3:0]  lane_req_write = {dut.u_lane3.reg_req_write, dut.u_lane2.reg_req_write, dut.u_lane1.reg_req_write,
-+                                dut.u_lane0.reg_req_write};
-+  wire [3:0]  lane_rsp_valid = {dut.u_lane3.reg_rsp_valid, dut.u_lane2.reg_rsp_valid, dut.u_lane1.reg_rsp_valid,
-+                                dut.u_lane0.reg_rsp_valid};
-+  wire [3:0]  lane_evt_fail = {dut.u_lane3.evt_fail, dut.u_lane2.evt_fail, dut.u_lane1.evt_fail, dut.u_lane0.evt_fail};
-+  wire [10:0] lane_req_addr [4];
-+  wire [31:0] lane_req_wdata [4];
-+  wire [7:0]  lane_fail [4];
-+
-+  assign lane_req_addr[0] = dut.u_lane0.reg_req_addr;
-+  assign lane_req_addr[1] = dut.u_lane1.reg_req_addr;
-+  assign lane_req_addr[2] = dut.u_lane2.reg_req_addr;
-+  assign lane_req_addr[3] = dut.u_lane3.reg_req_addr;
-+  assign lane_req_wdata[0] = dut.u_lane0.reg_req_wdata;
-+  assign lane_req_wdata[1] = dut.u_lane1.reg_req_wdata;
-+  assign lane_req_wdata[2] = dut.u_lane2.reg_req_wdata;
-+  assign lane_req_wdata[3] = dut.u_lane3.reg_req_wdata;
-+  assign lane_fail[0] = dut.u_lane0.capture_fail;
-+  assign lane_fail[1] = dut.u_lane1.capture_fail;
-+  assign lane_fail[2] = dut.u_lane2.capture_fail;
-+  assign lane_fail[3] = dut.u_lane3.capture_fail;
-+
-   // Run settings
-   string test_name = "workload";
-   int    seed = 1;
-@@ -158,6 +183,14 @@
+@@ -158,6 +158,13 @@
    bit [31:0] wr_data_q [$];
    int        rearm_close_at = -1;
  
-+  // Lane port history, indexed by the cycle whose edge drove it
++  // Fail words at the port and the time of the edge that drove them, by cycle
 +  localparam int HISTORY = 256;
-+  bit [7:0]  port_fail [4][HISTORY];
-+  bit        port_evt_fail [4][HISTORY];
-+  bit        port_rsp_valid [4][HISTORY];
-+  int        mask_request_at [4] = '{-1, -1, -1, -1};
-+  int        mask_requests = 0;
++  bit [31:0] fail_history [HISTORY];
++  real       edge_history [HISTORY];
++  int        mask_switch_at [4] = '{-1, -1, -1, -1};
++  int        mask_switches = 0;
 +
    // Scan windows: 0 the pulses follow the model of the controller, 1 each edge may or may not step all branches
    int        scan_watch = 0;
    int        scan_steps = 0;
-@@ -325,6 +358,27 @@
+@@ -325,6 +332,17 @@
      end
    endfunction
  
-+  // Record the lane ports and hand each FAIL_MASK write to the model at the edge that takes it
-+  function automatic void lane_bus_cycle();
-+    int c = int'(cycle);
-+    for (int n = 0; n < 4; n++) begin
-+      port_fail[n][c % HISTORY] = lane_fail[n];
-+      port_evt_fail[n][c % HISTORY] = lane_evt_fail[n];
-+      port_rsp_valid[n][c % HISTORY] = lane_rsp_valid[n];
-+      if (judge_core && !test_mode && mask_request_at[n] >= 0) begin
-+        if (c == mask_request_at[n] + 1 && lane_rsp_valid[n])
-+          error($sformatf("lane %0d answers the FAIL_MASK write at edge E", n));
-+        if (c == mask_request_at[n] + 2 && !lane_rsp_valid[n])
-+          error($sformatf("lane %0d does not answer the FAIL_MASK write at edge E+1", n));
++  // Let the port decide the edge of each fail mask write in flight, and keep the fail words
++  function automatic void mask_cycle();
++    for (int n = 0; n < 4; n++)
++      if (model.mask_resolve(n, capture_fail[8*n +: 8])) begin
++        mask_switch_at[n] = cycle;
++        mask_switches++;
 +      end
-+      if (rst_n && lane_req_valid[n] && lane_req_write[n] && lane_req_addr[n] == 11'h007) begin
-+        model.lane_request(n, lane_req_wdata[n][7:0]);
-+        mask_request_at[n] = c;
-+        mask_requests++;
-+      end
-+    end
++    fail_history[cycle % HISTORY] = capture_fail;
++    edge_history[cycle % HISTORY] = $realtime - clk_period / 2.0;
 +  endfunction
 +
    function automatic void core_cycle();
      inputs_t in = cur_in;
      in.rst_n = rst_at_edge;
-@@ -382,6 +436,7 @@
+@@ -368,7 +386,10 @@
+     rst_fell = 0;
+ 
+     // compare
+-    if (judge_core && scan_watch != 1) compare();
++    if (judge_core && scan_watch != 1) begin
++      mask_cycle();
++      compare();
++    end
+     if (judge_core && model.capture_valid()) begin
+       valid_cycles++;
+       if (capture_fail != 0) fails_seen++;
+@@ -411,6 +432,9 @@
+ 
+   int last_waits = 0;
+   int apb_presetn_rise = -1000;
++  real pready_rise = 0;
++
++  always @(posedge pready) pready_rise = $realtime;
+ 
+   task automatic apb_raw(input bit write, input bit [15:0] addr, input bit [31:0] data,
+                          output bit [31:0] rdata, output bit err, output int waits, output bit aborted);
+@@ -478,6 +502,7 @@
+     int start_model_cycle;
+     string expect_text;
+     bit model_read = !write && kind == 2;
++    bit mask_write = write && kind == 2 && addr[15] && addr[12:2] == 7;
+     int resets = model_resets;
+     if (!presetn) wait (presetn);
+     if (!immediate) @(negedge pclk);
+@@ -488,10 +513,12 @@
+       rd_active = 1;
      end
-     if (rd_active) model.read_sample();
-     while (wr_addr_q.size() > 0) model.write(wr_addr_q.pop_front(), wr_data_q.pop_front());
-+    lane_bus_cycle();
-     if (rearm_close_at >= 0 && int'(cycle) >= rearm_close_at) begin
-       model.rearm_end();
-       rearm_close_at = -1;
-@@ -713,6 +768,7 @@
-       "apb":        test_apb();
-       "scan":       test_scan();
-       "random":     test_random();
-+      "fail_mask":  test_fail_mask();
-       default:      error($sformatf("unknown test %s", test_name));
-     endcase
-     finish();
+     if (write && addr == 16'h002C && data[0]) model.rearm_begin();
++    if (mask_write) model.mask_write_begin(addr[14:13], data[7:0]);
+     apb_raw(write, addr, data, rdata, err, waits, aborted);
+     rd_active = 0;
+     if (write && addr == 16'h002C && data[0]) rearm_close_at = cycle + 24;
+     if (aborted) return;
++    if (mask_write && err) model.mask_write_cancel(addr[14:13]);
+     if (waits < 1) error($sformatf("APB %h answered with no wait state", addr));
+     if (kind == 0 || expect_error) begin
+       if (!err || rdata != 0) error($sformatf("APB %s %h: pslverr %b prdata %h, expected an error",
 --- a/tb/keatite_scu_tests.svh
 +++ b/tb/keatite_scu_tests.svh
 @@ -6,7 +6,8 @@
@@ -194,7 +192,20 @@
      start_run();
      expect_reset_values();
  
-@@ -1302,3 +1303,320 @@
+@@ -1085,6 +1086,12 @@
+     rd_expect(NOMINAL_PHASE, 5);
+     rd_expect(lane_addr(3, SLIP_RUN), 'h21);
+     cycles(20);
++
++    // go on with the fail mask, from the reset settings
++    wr(NOMINAL_PHASE, 16);
++    wr(lane_addr(3, SLIP_RUN), 8);
++    wr(lane_addr(0, FAIL_STATUS), 'hFF);
++    fail_mask_checks();
+   endtask
+ 
+   // Scan sequences, as far as the ports show them on the RTL and on every netlist
+@@ -1302,3 +1309,360 @@
        endcase
      end
    endtask
@@ -205,30 +216,27 @@
 +
 +  bit        mask_watch = 0;
 +  bit [31:0] watch_masked = '0;
-+  bit [3:0]  watch_quiet = '0;
 +  int        watch_fails [32];
-+  int        mask_lead = 6;
++  int        mask_lead = 5;
++  int        switch_offset = -1;
 +
 +  // Watch the outputs between edges, where the model and the ports belong to the same edge
 +  always @(posedge clk) if (mask_watch && judge_core) begin
 +    if ((capture_fail & watch_masked) != 0)
 +      error($sformatf("capture_fail %h on masked pins %h", capture_fail, watch_masked));
-+    for (int n = 0; n < 4; n++)
-+      if (watch_quiet[n] && lane_evt_fail[n]) error($sformatf("lane %0d raises evt_fail with only masked pins failing", n));
 +    if (capture_valid !== model.capture_valid() || capture_data !== model.capture_data())
 +      error("capture_data or capture_valid differs from the model under a mask");
 +    for (int p = 0; p < 32; p++) if (capture_fail[p]) watch_fails[p]++;
 +  end
 +
-+  function automatic string edge_name(int k);
-+    return k < 0 ? $sformatf("E%0d", k) : $sformatf("E+%0d", k);
-+  endfunction
-+
-+  function automatic void start_watch(bit [31:0] masked, bit [3:0] quiet);
++  function automatic void start_watch(bit [31:0] masked);
 +    watch_masked = masked;
-+    watch_quiet = quiet;
 +    foreach (watch_fails[p]) watch_fails[p] = 0;
 +    mask_watch = 1;
++  endfunction
++
++  function automatic string word_name(int k);
++    return k < 0 ? $sformatf("S%0d", k) : $sformatf("S+%0d", k);
 +  endfunction
 +
 +  // Flip one expected bit of every given pin, in each of the next words
@@ -247,109 +255,127 @@
 +    if (status[1:0] != 0) error($sformatf("TRACE_STATUS %h after rearm", status));
 +  endtask
 +
-+  // Write lane 0's mask while its pin 2 and the marker (lane 1 pin 5) fail in every word
-+  task automatic mask_switch_burst(bit [7:0] new_mask);
-+    bit [7:0] old_mask = model.s.lane[0].fail_mask;
-+    int edge_e;
-+    note($sformatf("lane 0 mask %h to %h, pin 2 failing in every word", old_mask, new_mask));
-+    mask_request_at[0] = -1;
-+    fork
-+      wr(lane_addr(0, FAIL_MASK), new_mask);
-+      fail_pins(MASK_PIN | MARK_PIN, 60);
-+    join
-+    cycles(10);
-+    if (mask_request_at[0] < 0) begin
-+      error("no FAIL_MASK write seen at lane 0's ports");
-+      return;
-+    end
-+    edge_e = mask_request_at[0] + 1;
-+    note($sformatf("lane 0 takes the write at edge %0d", edge_e));
-+    for (int k = -2; k <= 5; k++) begin
-+      int c = (edge_e + k) % HISTORY;
-+      bit reported = k <= 1 ? !old_mask[2] : !new_mask[2];
-+      if (!port_fail[1][c][5]) error($sformatf("marker pin has no fail in the word of %s", edge_name(k)));
-+      if (port_fail[0][c][2] != reported)
-+        error($sformatf("lane 0 capture_fail[2] is %b in the word of %s, expected %b", port_fail[0][c][2], edge_name(k), reported));
-+      if (port_evt_fail[0][(c + 1) % HISTORY] != reported)
-+        error($sformatf("lane 0 evt_fail is %b after the word of %s, expected %b", port_evt_fail[0][(c + 1) % HISTORY],
-+                        edge_name(k), reported));
-+    end
++  // Start at the same phase of clk against pclk each time, so that the bus latency repeats
++  task automatic align_phase(output int start);
++    cycles(8);
++    while (cycle % 8 != 0) cycles(1);
++    start = cycle;
 +  endtask
 +
-+  // Place one fail of lane 0 pin 2 and the marker in the word of edge E+offset of a lane 0 mask write.
-+  // The lead from the write to the fail is found by trying, since the bus latency is not specified.
-+  task automatic mask_edge_case(bit [7:0] old_mask, bit [7:0] new_mask, int offset);
-+    bit reported = offset <= 1 ? !old_mask[2] : !new_mask[2];
-+    note($sformatf("lane 0 mask %h to %h, one fail in the word of E+%0d", old_mask, new_mask, offset));
++  // Write lane 0's mask while its pin 2 and the marker (lane 1 pin 5) fail in every word, from before the
++  // write to after it. The first word judged with the new mask (S, for E+2) is returned as cycles from the
++  // aligned start.
++  task automatic mask_switch_burst(bit [7:0] new_mask, output int offset);
++    bit [7:0] old_mask = model.s.lane[0].fail_mask;
++    int start, switch_word;
++    note($sformatf("lane 0 mask %h to %h, pin 2 failing in every word", old_mask, new_mask));
++    mask_switch_at[0] = -1;
++    fork
++      begin
++        align_phase(start);
++        wr(lane_addr(0, FAIL_MASK), new_mask);
++      end
++      fail_pins(MASK_PIN | MARK_PIN, 80);
++    join
++    cycles(10);
++    offset = -1;
++    if (mask_switch_at[0] < 0) begin
++      error("no word shows the new mask");
++      return;
++    end
++    switch_word = mask_switch_at[0];
++    offset = switch_word - start;
++
++    // check one switch, ahead of pready, with the flags of the marker around it
++    for (int k = -8; k <= 8; k++) begin
++      int c = (switch_word + k) % HISTORY;
++      bit reported = k < 0 ? !old_mask[2] : !new_mask[2];
++      if (!fail_history[c][13]) error($sformatf("marker pin has no fail in the word of %s", word_name(k)));
++      if (fail_history[c][2] != reported)
++        error($sformatf("capture_fail[2] is %b in the word of %s, expected %b", fail_history[c][2], word_name(k), reported));
++    end
++    if (edge_history[(switch_word - 1) % HISTORY] >= pready_rise)
++      error($sformatf("a word driven after pready rose at %0.1f ns still has the old mask", pready_rise));
++    note($sformatf("new mask from the word of cycle %0d, %0d cycles after the aligned start, %0.1f ns before pready rose",
++                   switch_word, offset, pready_rise - edge_history[switch_word % HISTORY]));
++  endtask
++
++  // Place one fail of lane 0 pin 2 and the marker in the word before the switch (E+1) or in the switch word
++  // (E+2). The lead from the write to the fail is found by trying, since the bus latency is not specified.
++  task automatic mask_edge_case(bit [7:0] old_mask, bit [7:0] new_mask, int edge_offset);
++    bit reported = edge_offset == 1 ? !old_mask[2] : !new_mask[2];
++    note($sformatf("lane 0 mask %h to %h, one fail in the word of E+%0d", old_mask, new_mask, edge_offset));
 +    for (int attempt = 0; attempt < 5; attempt++) begin
 +      bit [31:0] status;
-+      int start, edge_e, marked = -1;
++      int start, target, marked = -1;
 +
-+      // restore the mask, the status bits and the phase of clk against pclk
++      // restore the mask and the status bits
 +      wr(lane_addr(0, FAIL_MASK), old_mask);
 +      wr(lane_addr(0, FAIL_STATUS), 'hFF);
 +      wr(lane_addr(1, FAIL_STATUS), 'hFF);
-+      cycles(8);
-+      while (cycle % 8 != 0) cycles(1);
-+      start = cycle;
++      align_phase(start);
++      target = start + switch_offset + edge_offset - 2;
 +
 +      // write the mask and place the fail
-+      mask_request_at[0] = -1;
++      mask_switch_at[0] = -1;
 +      fork
 +        wr(lane_addr(0, FAIL_MASK), new_mask);
 +        begin
-+          cycles(mask_lead);
++          cycles(mask_lead + edge_offset);
 +          flip_next = MASK_PIN | MARK_PIN;
 +        end
 +      join
 +      cycles(12);
-+      edge_e = mask_request_at[0] + 1;
-+      for (int c = start; c < int'(cycle) && marked < 0; c++) if (port_fail[1][c % HISTORY][5]) marked = c;
-+      if (mask_request_at[0] < 0 || marked < 0) begin
-+        error($sformatf("mask write seen at %0d, marker fail at %0d", mask_request_at[0], marked));
++      for (int c = start; c < int'(cycle) && marked < 0; c++) if (fail_history[c % HISTORY][13]) marked = c;
++      if (marked < 0) begin
++        error("the marker fail never reached capture_fail");
 +        return;
 +      end
 +
 +      // judge the placed case
 +      cycles(40);
 +      rd(TRACE_STATUS, status);
-+      if (marked - edge_e == offset) begin
-+        if (port_fail[0][marked % HISTORY][2] != reported)
-+          error($sformatf("capture_fail[2] is %b in the word of E+%0d, expected %b", port_fail[0][marked % HISTORY][2],
-+                          offset, reported));
-+        if (port_evt_fail[0][(marked + 1) % HISTORY] != reported)
-+          error($sformatf("lane 0 evt_fail is %b after the word of E+%0d, expected %b",
-+                          port_evt_fail[0][(marked + 1) % HISTORY], offset, reported));
++      if (marked == target) begin
++        if (fail_history[marked % HISTORY][2] != reported)
++          error($sformatf("capture_fail[2] is %b in the word of E+%0d, expected %b", fail_history[marked % HISTORY][2],
++                          edge_offset, reported));
++        if (mask_switch_at[0] >= 0 && mask_switch_at[0] != start + switch_offset)
++          error($sformatf("new mask from cycle %0d, %0d after the aligned start instead of %0d", mask_switch_at[0],
++                          mask_switch_at[0] - start, switch_offset));
 +        rd_expect(lane_addr(0, FAIL_STATUS), reported ? 'h04 : 'h00);
 +        rd_expect(lane_addr(1, FAIL_STATUS), 'h20);
 +        if (!status[0] || status[23:20] != {2'b00, 1'b1, reported})
 +          error($sformatf("TRACE_STATUS %h, expected triggered with lanes %b", status, {2'b00, 1'b1, reported}));
-+        if (reported) note($sformatf("fail in the word of E+%0d reported, TRACE_STATUS %h", offset, status));
-+        else note($sformatf("fail in the word of E+%0d masked, TRACE_STATUS %h", offset, status));
++        if (reported) note($sformatf("fail in the word of E+%0d reported, TRACE_STATUS %h", edge_offset, status));
++        else note($sformatf("fail in the word of E+%0d masked, TRACE_STATUS %h", edge_offset, status));
 +        rearm_trace();
 +        return;
 +      end
 +      rearm_trace();
 +
 +      // move the fail by the difference and try again
-+      note($sformatf("fail landed in the word of %s with lead %0d, trying again", edge_name(marked - edge_e), mask_lead));
-+      mask_lead += offset - (marked - edge_e);
++      note($sformatf("fail landed %0d cycles off the word of E+%0d with lead %0d, trying again", marked - target,
++                     edge_offset, mask_lead + edge_offset));
++      mask_lead -= marked - target;
 +      if (mask_lead < 0) begin
 +        error("the fail can't be placed early enough");
 +        return;
 +      end
 +    end
-+    error($sformatf("no fail placed in the word of E+%0d", offset));
++    error($sformatf("no fail placed in the word of E+%0d", edge_offset));
 +  endtask
 +
-+  task automatic test_fail_mask();
++  task automatic fail_mask_checks();
 +    bit [31:0] v;
 +    bit [7:0]  masks [4] = '{8'h0F, 8'hF0, 8'h3C, 8'hC3};
 +    bit [31:0] masked = '0;
-+    start_run();
++    int        offsets [4];
 +    busy_traffic();
 +    cycles(12);
 +    for (int n = 0; n < 4; n++) masked[8*n +: 8] = masks[n];
++
++    // Each section below stops the run once an earlier one has failed. A design that triggers the trace
++    // otherwise than the model leaves the trace hypotheses growing, and the run would slow to a crawl.
 +
 +    // check the reset value, reserved bits and each lane's address
 +    note("reset value, read-back and lane addresses");
@@ -361,12 +387,14 @@
 +    for (int n = 0; n < 4; n++) wr(lane_addr(n, FAIL_MASK), masks[n]);
 +    for (int n = 0; n < 4; n++) rd_expect(lane_addr(n, FAIL_MASK), masks[n]);
 +
++    if (errors > 0) return;
++
 +    // fail masked pins alone: no flag, status, event or trigger, and the same captured bits
 +    note("fails on masked pins only, with freeze_fail set");
 +    wr(POST_TRIGGER, 4);
 +    wr(CTRL, 5);
 +    cycles(4);
-+    start_watch(masked, 4'hF);
++    start_watch(masked);
 +    fail_pins(masked, 200);
 +    cycles(10);
 +    mask_watch = 0;
@@ -374,12 +402,14 @@
 +    rd(TRACE_STATUS, v);
 +    if (v[0] || v[23:20] != 0) error($sformatf("TRACE_STATUS %h after fails on masked pins", v));
 +
++    if (errors > 0) return;
++
 +    // fail one unmasked pin of each lane beside the lane's masked pins
 +    for (int n = 0; n < 4; n++) begin
 +      int q = 0;
 +      while (masks[n][q]) q++;
 +      note($sformatf("lane %0d pin %0d unmasked, failing once among masked fails", n, q));
-+      start_watch(masked, 4'h0);
++      start_watch(masked);
 +      for (int i = 0; i < 12; i++) begin
 +        cycles(1);
 +        flip_next = masked | (i == 5 ? 32'h1 << (8 * n + q) : 0);
@@ -395,10 +425,12 @@
 +      wr(lane_addr(n, FAIL_STATUS), 'hFF);
 +    end
 +
++    if (errors > 0) return;
++
 +    // slip a masked pin, which slip detection still sees
 +    note("lane 2 pin 3 masked and one bit late");
 +    wr(CTRL, 1);
-+    start_watch(masked, 4'h0);
++    start_watch(masked);
 +    exp_shift[19] = 1;
 +    cycles(20);
 +    exp_shift[19] = 0;
@@ -408,13 +440,22 @@
 +    rd_expect(lane_addr(2, FAIL_STATUS), 0);
 +    wr(lane_addr(2, SLIP_STATUS), 'hFF);
 +
-+    // measure the switch edges at the lane bus
-+    note("switch edges at lane 0's ports");
++    if (errors > 0) return;
++
++    // find the switch word S of a mask write at the port, the same for setting and clearing
++    note("switch word of lane 0 writes, from an aligned start");
 +    for (int n = 0; n < 4; n++) wr(lane_addr(n, FAIL_MASK), 0);
-+    mask_switch_burst(8'h04);
-+    mask_switch_burst(8'h00);
-+    mask_switch_burst(8'hFF);
-+    mask_switch_burst(8'hFB);
++    mask_switch_burst(8'h04, offsets[0]);
++    mask_switch_burst(8'h00, offsets[1]);
++    mask_switch_burst(8'hFF, offsets[2]);
++    mask_switch_burst(8'hFB, offsets[3]);
++    foreach (offsets[i])
++      if (offsets[i] != offsets[0]) error($sformatf("switch %0d cycles after the aligned start, once %0d", offsets[i], offsets[0]));
++    switch_offset = offsets[0];
++
++    if (errors > 0) return;
++
++    // place single fails in the words of E+1 and E+2, with freeze_fail set
 +    wr(lane_addr(0, FAIL_MASK), 0);
 +    wr(lane_addr(0, FAIL_STATUS), 'hFF);
 +    wr(lane_addr(1, FAIL_STATUS), 'hFF);
@@ -427,6 +468,8 @@
 +    wr(lane_addr(0, FAIL_STATUS), 'hFF);
 +    wr(lane_addr(1, FAIL_STATUS), 'hFF);
 +
++    if (errors > 0) return;
++
 +    // mask a pin with its status bit set, then clear the bit while the pin fails
 +    note("lane 3 pin 4: status set, then masked, then cleared while failing");
 +    wr(CTRL, 1);
@@ -435,7 +478,7 @@
 +    rd_expect(lane_addr(3, FAIL_STATUS), 'h10);
 +    wr(lane_addr(3, FAIL_MASK), 'h10);
 +    rd_expect(lane_addr(3, FAIL_STATUS), 'h10);
-+    start_watch(32'h1000_0000, 4'h8);
++    start_watch(32'h1000_0000);
 +    fork
 +      begin
 +        wr(lane_addr(3, FAIL_STATUS), 'h10);
@@ -448,6 +491,8 @@
 +    rd_expect(lane_addr(3, FAIL_STATUS), 0);
 +    wr(lane_addr(3, FAIL_MASK), 0);
 +
++    if (errors > 0) return;
++
 +    // mask a pin whose fail has triggered the trace, before the freeze
 +    note("lane 2 pin 6 triggers, then is masked before the freeze");
 +    wr(POST_TRIGGER, 150);
@@ -459,7 +504,7 @@
 +    rd(TRACE_STATUS, v);
 +    if (v[1:0] != 2'b01 || v[23:20] != 4'b0100)
 +      error($sformatf("TRACE_STATUS %h after the mask write, expected triggered on lane 2 and not frozen", v));
-+    start_watch(32'h0040_0000, 4'h4);
++    start_watch(32'h0040_0000);
 +    fail_pins(32'h0040_0000, 30);
 +    cycles(190);
 +    mask_watch = 0;
@@ -467,11 +512,13 @@
 +    if (v[1:0] != 2'b11 || v[23:20] != 4'b0100) error($sformatf("TRACE_STATUS %h, expected frozen with lane 2", v));
 +    for (int n = 0; n < 4; n++) rd_expect(lane_addr(n, TRACE_POINTER), {1'b1, 8'(v[15:8])}, 'h1FF);
 +
++    if (errors > 0) return;
++
 +    // write, read and apply the mask with the trace frozen
 +    note("mask written and read with the trace frozen");
 +    wr(lane_addr(2, FAIL_MASK), 'hC0);
 +    rd_expect(lane_addr(2, FAIL_MASK), 'hC0);
-+    start_watch(32'h00C0_0000, 4'h4);
++    start_watch(32'h00C0_0000);
 +    fail_pins(32'h00C0_0000, 30);
 +    cycles(10);
 +    mask_watch = 0;
@@ -482,6 +529,8 @@
 +    wr(CTRL, 1);
 +    wr(lane_addr(2, FAIL_STATUS), 'hFF);
 +
++    if (errors > 0) return;
++
 +    // check that presetn alone keeps the mask
 +    note("presetn alone");
 +    for (int n = 0; n < 4; n++) wr(lane_addr(n, FAIL_MASK), masks[n]);
@@ -489,11 +538,13 @@
 +    transfer(0, lane_addr(0, FAIL_MASK), 0, v, 1);
 +    cycles(20);
 +    for (int n = 0; n < 4; n++) rd_expect(lane_addr(n, FAIL_MASK), masks[n]);
-+    start_watch(masked, 4'hF);
++    start_watch(masked);
 +    fail_pins(masked, 30);
 +    cycles(10);
 +    mask_watch = 0;
 +    for (int n = 0; n < 4; n++) rd_expect(lane_addr(n, FAIL_STATUS), 0);
++
++    if (errors > 0) return;
 +
 +    // check that rst_n alone clears it
 +    note("rst_n alone");
@@ -507,35 +558,11 @@
 +    busy_traffic();
 +    run_cycles(200, "traffic after the core reset");
 +    for (int n = 0; n < 4; n++) wr(lane_addr(n, FAIL_STATUS), 'hFF);
-+    start_watch(0, 4'h0);
++    start_watch(0);
 +    fail_pins(masked, 1);
 +    cycles(10);
 +    mask_watch = 0;
 +    foreach (masked[p]) if (masked[p] && watch_fails[p] != 1) error($sformatf("pin %0d not flagged after the core reset", p));
 +    for (int n = 0; n < 4; n++) rd_expect(lane_addr(n, FAIL_STATUS), masks[n]);
-+    note($sformatf("%0d FAIL_MASK writes seen at the lane ports", mask_requests));
++    note($sformatf("%0d mask switches seen at the port", mask_switches));
 +  endtask
---- a/design.json
-+++ b/design.json
-@@ -77,7 +77,8 @@
-       "+test=reset_both",
-       "+test=apb",
-       "+test=scan",
--      "+test=random +seed=7"
-+      "+test=random +seed=7",
-+      "+test=fail_mask"
-     ]
-   },
-   "spec": "doc/plan.rst",
---- a/designs/lane.json
-+++ b/designs/lane.json
-@@ -66,7 +66,8 @@
-       "+test=reset_both",
-       "+test=apb",
-       "+test=scan",
--      "+test=random +seed=7"
-+      "+test=random +seed=7",
-+      "+test=fail_mask"
-     ]
-   },
-   "spec": "doc/plan.rst",

@@ -33,6 +33,13 @@ eco-synth: eco-source
 eco-mutant-proofs: eco-source
 	cd $(ECO_SRC) && verif/mutants/run_proofs.sh $(CURDIR)/$(ECO)/mutant-proofs
 
+# Show that the lane16 proof fails on a visible mutant, a mask that resets to 1 in bit 0
+.PHONY: eco-mutant-proofs-selftest
+eco-mutant-proofs-selftest: eco-source
+	cp tests/cases/mutant_lane16_mask_reset.sv $(ECO_SRC)/verif/mutants/selftest_mutant.sv
+	cd $(ECO_SRC) && $(CURDIR)/scripts/expect_failure.sh $(CURDIR)/$(ECO)/mutant-proofs-selftest.log "lane16" \
+	  env MUTANT_FILE=verif/mutants/selftest_mutant.sv verif/mutants/run_proofs.sh $(CURDIR)/$(ECO)/mutant-proofs-selftest lane16
+
 # Find the lane's patch against the released synthesis, and show that the final proof fails when the
 # simulation has too few vectors to tell nets apart, so that nets are taken that compute something else
 ECO_CHECK := $(ECO)/check

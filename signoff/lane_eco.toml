@@ -18,6 +18,12 @@ start = "build/lane/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "functional ECO on the released lane: the top places the lane four times and is not rebuilt, so its pins and outline stay, and no released cell moves. The excepted cells (signoff/lane_eco_removed.toml) are the released logic that the patched fail flags and read data no longer use, removed as dead"
 
+# The lane bench, which times the fail mask at the lane bus edges that the top's bench cannot see
+[[extra_bench]]
+top = "lane_mask_tb"
+files = ["$eco_src/tb/lane_mask_tb.sv"]
+plusargs = ["+test=fail_mask"]
+
 # Estimates made before the first ECO run: the fail mask register and its read path, the masked fail
 # flags, repair of the new cells, and no released cell moved
 [[goal]]

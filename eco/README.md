@@ -13,11 +13,13 @@ release 1.0.1, and the patches in this folder hold every source change:
 | Patch | Changes |
 |---|---|
 | `rtl.patch` | lane register block, fail flags and lane top (the register and the mask), and the top's APB decode, which must pass lane word 0x007 on to the lanes |
-| `bench.patch` | reference model, testbench and the bench lists of `design.json` and `designs/lane.json` |
+| `bench.patch` | reference model, testbench (the fail mask sequence runs in the `apb` run) and the unmapped addresses of the `apb` test |
+| `lane_bench.patch` | a lane-level testbench (`tb/lane_mask_tb.sv`) that times the mask at the lane bus, run as the lane's extra bench |
+| `verif.patch` | the mutant proofs, which take lane word 0x007 as named and compare the mask |
 
 ## How make applies it
 
-`make eco-source` copies `rtl/`, `tb/`, `model/`, `design.json` and
+`make eco-source` copies `rtl/`, `tb/`, `model/`, `verif/`, `design.json` and
 `designs/` to `build/eco/src`, applies every patch here in name order, and
 stops on a patch that does not apply exactly. The copy's design descriptions
 then name the copied files, and `signoff/lane_eco.toml` and
