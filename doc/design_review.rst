@@ -356,7 +356,10 @@ hold are listed with the test that keeps them so.
        reaches ``pready``, ``pslverr``, ``requesting`` and the enable of the
        bridge's hold gate, is patched in the released top database. The
        lane's pins and outline do not change, so the lanes stay in place.
-     - Equivalence and gate-level bench of the top ECO's sign-off.
+     - The top's ECO changes the decode's cone (run 028). The top's ECO
+       sign-off passes ``equiv`` against the patched synthesis and
+       ``gatesim`` with the fail mask sequence of the ``apb`` run, which
+       writes and reads the mask at every lane's address.
    * - EC-2
      - The released bench fails on the patched RTL: ``apb`` expects PSLVERR
        at 0x801C and 0xA01C, the model decodes lane words only up to 6 and
@@ -366,7 +369,9 @@ hold are listed with the test that keeps them so.
      - The bench patch takes those addresses out of the unmapped list, adds
        the mask to the model and adds a test built from the interface's table
        of cases.
-     - Bench, coverage and mutants of both ECO configurations.
+     - Bench, coverage and mutants pass in both ECO configurations (run 028),
+       with the mask sequence in the ``apb`` run to keep 12 runs, and the
+       mutant proofs hold on the patched design (``make eco-mutant-proofs``).
    * - EC-3
      - Copying the changed registers' whole fan-in cones places 211 gates and
        8 flops (``capture_fail`` 61, ``reg_rsp_rdata[7:0]`` 140,
@@ -376,7 +381,8 @@ hold are listed with the test that keeps them so.
      - The ECO takes from the released netlist every net whose function the
        new cone needs and copies only the rest, and proves the patched
        netlist equal to the new synthesis before it touches the layout.
-     - Frozen and goals items of the lane ECO's sign-off.
+     - The lane ECO adds 119 cells (goal at most 150), 109 of them from the
+       patch, and removes 76 (run 028, ``frozen`` and ``goals`` pass).
    * - EC-4
      - The lane's chain file is written only by the scan stitching, which the
        ECO does not run, so the unit chain definitions and the scan shift
@@ -385,8 +391,8 @@ hold are listed with the test that keeps them so.
      - The ECO inserts each new flop ahead of its chain's lockup latch and
        writes the lane's chain file again. Each lane chain grows by one and
        each unit chain by four, so the chains stay balanced.
-     - Unit chain definitions (``make views-chains``) and the scan shift own
-       check on the ECO netlists.
+     - The unit chain definitions (902 or 901 flops) and the scan shift own
+       check pass on the ECO netlists (run 028).
    * - EC-5
      - 143 of the lane's 255 clock leaves already drive 8 sinks, the fanout
        limit. Ungated leaves near the fail logic have 15 free places, with
@@ -395,8 +401,10 @@ hold are listed with the test that keeps them so.
      - minor
      - Each mask flop joins the nearest leaf of the free-running clock that
        has room, so that no leaf passes 8.
-     - Sign-off clocks and electrical items, branch windows and clock slew own
-       checks.
+     - Five flops joined ``clknet_leaf_47_clk_regs`` and three
+       ``clknet_leaf_121_clk_regs``, each then at 8 loads. Sign-off
+       ``clocks`` and ``electrical``, branch windows (lanes 0.676 to 0.684 ns)
+       and clock slew pass (run 028).
    * - EC-6
      - Hold at the new flops in shift at fast: the released scan inputs have
        +0.051 ns at worst and leaf arrivals differ by up to 0.097 ns, so an
@@ -404,7 +412,8 @@ hold are listed with the test that keeps them so.
      - minor
      - The ECO repairs hold with the scan enable free, as the released timing
        ECO does.
-     - Sign-off slack, shift at fast.
+     - One delay cell was needed. Lane hold is +0.050 ns at fast in every
+       mode in sign-off (run 028).
    * - EC-7
      - ``TRACE_STATUS`` [23:20] keeps the lane bits of the last trigger after
        a rearm, so a test that reads them without ``triggered`` set reads
@@ -412,8 +421,8 @@ hold are listed with the test that keeps them so.
      - minor
      - Released behaviour, kept. The interface says that the bits hold the
        lanes of the last trigger.
-     - Bench test of the fail mask, which reads the bits only with
-       ``triggered`` set.
+     - The fail mask sequence of the ``apb`` run reads the bits only with
+       ``triggered`` set (run 028).
    * - EC-8
      - The specification's section on expected data and fail flags still
        defines ``capture_fail`` without the mask, and the model is written
@@ -432,8 +441,9 @@ hold are listed with the test that keeps them so.
        clear on a masked pin wins, bits 31:8 read 0.
      - none
      - None needed.
-     - Bench test of the fail mask, and ``apb``, ``reset_core`` and
-       ``reset_apb``.
+     - The fail mask sequence of the ``apb`` run, and at the lane bus the
+       lane's extra bench ``lane_mask_tb``, which fails on a mask that loads
+       one edge late (run 028). The main bench alone passes that copy.
    * - EC-10
      - Setup of the changed paths: ``capture_fail`` leaves its flop through
        the released port buffer at +1.91 ns (func, slow), its D input has
@@ -442,4 +452,5 @@ hold are listed with the test that keeps them so.
      - none
      - None needed, as long as the ECO keeps the released flops and port
        buffers.
-     - Sign-off slack, func at slow.
+     - Lane setup is +0.016 ns at slow in sign-off, still on the capture SRAM
+       path (run 028).

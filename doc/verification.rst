@@ -316,6 +316,40 @@ What the bench cannot see
      - Every use of the address follows a request that loads it (proved,
        see Surviving mutants).
 
+Release 1.1: the fail mask
+--------------------------
+
+The fail mask of release 1.1 is verified on the patched copy that
+``make eco-source`` writes (``eco/README.md``), with the same bench and model
+carrying the mask. The number of runs stays at 12: the ``apb`` run goes on,
+after its released checks, with the fail mask sequence. It reads the mask's
+reset value and read-back at every lane's address, and shows that masked pins
+give no ``capture_fail`` bit, no ``FAIL_STATUS`` bit and no trigger or lane
+count with ``CTRL.freeze_fail`` set, while an unmasked pin of the same lane
+still reports. It checks the switch word for setting and clearing a bit
+(one switch, before ``pready`` rises), a fail in the word before the switch
+and one in the switch word, a W1C clear on a masked pin, a mask written during
+the post-trigger count, a masked pin that slips, and ``presetn`` and ``rst_n``
+alone. The released ``apb`` run listed 0x801C and 0xA01C as unmapped, and the
+patched one no longer does.
+
+The bench sees only the unit's ports, so it cannot see the lane bus edge at
+which the lane takes the write. A lane copy whose mask loads one edge late
+passes it. The lane-level bench ``tb/lane_mask_tb.sv``, the lane's extra bench
+in ``signoff/lane_eco.toml``, drives ``scu_lane`` alone and holds the edges
+that the interface gives: the response at ``E+1``, a fail in the word of
+``E+1`` reported and one in the word of ``E+2`` masked (and the mirror when a
+bit is cleared), ``FAIL_STATUS`` and ``evt_fail`` one edge later, and the
+reset. It fails on the late copy (``capture_fail 04, expected 00 under mask
+04``). Sign-off runs an extra bench in its coverage and mutants checks, not in
+the bench check, and not at a release, so the lane bus edges rest on this
+bench outside the release sign-off.
+
+The mutant proofs hold on the patched copy with lane word 0x007 named and the
+mask compared (``make eco-mutant-proofs``, all 7 pass), and
+``make eco-mutant-proofs-selftest`` shows ``lane16`` failing on a mask that
+resets to 1 in bit 0 (``tests/cases/mutant_lane16_mask_reset.sv``).
+
 Surviving mutants
 -----------------
 

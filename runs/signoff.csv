@@ -14,6 +14,21 @@ lane,setup_slack_ns,0.01255
 lane,synth_cells,7057
 lane,timed_endpoints,15036
 lane,wire_length_um,615436
+lane_eco,bench_capture_gbps,17.067
+lane_eco,bench_phase_latency_cycles,7
+lane_eco,cell_area_um2,204044
+lane_eco,core_area_um2,534363
+lane_eco,die_area_um2,546933
+lane_eco,excepted_endpoints,6452
+lane_eco,exceptions,4
+lane_eco,hold_slack_ns,0.050317
+lane_eco,max_delays_ns,7.5
+lane_eco,period_ns,7.5
+lane_eco,power_mw,36.6397
+lane_eco,setup_slack_ns,0.016218
+lane_eco,synth_cells,7094
+lane_eco,timed_endpoints,15108
+lane_eco,wire_length_um,629081
 scu,bench_capture_gbps,17.067
 scu,bench_phase_latency_cycles,7
 scu,cell_area_um2,134823
@@ -29,3 +44,18 @@ scu,setup_slack_ns,0.090788
 scu,synth_cells,4724
 scu,timed_endpoints,10977
 scu,wire_length_um,722931
+scu_eco,bench_capture_gbps,17.067
+scu_eco,bench_phase_latency_cycles,7
+scu_eco,cell_area_um2,134921
+scu_eco,core_area_um2,2.89569e+06
+scu_eco,die_area_um2,2.93476e+06
+scu_eco,excepted_endpoints,3710
+scu_eco,exceptions,12
+scu_eco,hold_slack_ns,0.054308
+scu_eco,max_delays_ns,7.5
+scu_eco,period_ns,7.5
+scu_eco,power_mw,157.657
+scu_eco,setup_slack_ns,0.090743
+scu_eco,synth_cells,4678
+scu_eco,timed_endpoints,10977
+scu_eco,wire_length_um,723960

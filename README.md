@@ -141,11 +141,14 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`,
+It runs, at both levels and for both the release and the ECO's patched design,
+`signoff run --only lock,design,bench,coverage,mutants`,
 the lane flow through placement with its constraints held in every mode, the
 early constraint check of both levels (`signoff run --early`), the floorplan
 check, the four-state reset check, and each own check on its bad input. It
-also runs the mutant proofs and their failing case, and shows its own step
+also runs the mutant proofs of both designs and their failing cases, finds the
+lane's ECO patch against the released synthesis and shows its proof failing on
+too few simulation vectors (`make eco-netlist-selftest`), and shows its own step
 count failing on a list with a failing step. It prints `ci: N passed, M failed,
 of K steps` and fails unless every listed step passed. It took 5 min 39 s in
 a clean clone on 15 cores, beside two 6-thread builds (commit e315469).
@@ -161,7 +164,9 @@ check of the final netlists and the timing of both levels with their fill
 extracted. It then collects the hand-off results and writes the SHA-256 of
 both GDS files, held to the files that sign-off read, to `build/views/gds.sha256`
 (`make gds-checksums`).
-It needs no variable set by hand. At 6 threads it took 58 minutes in a clean
+It then applies the fail mask ECO to both released layouts and signs off
+`signoff/lane_eco.toml` and `signoff/scu_eco.toml` whole, with every own check
+on the ECO layouts (`make eco-signoff`). It needs no variable set by hand. At 6 threads it took 58 minutes in a clean
 clone of 02d43ce, two such runs side by side (run 027). `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
 the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
