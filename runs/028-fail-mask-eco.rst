@@ -3,7 +3,8 @@ Fail mask ECO
 
 The fail mask of release 1.1 was put into the released layouts of release
 1.0.1 (lane run 023, top run 026) by the ECO stage, ``flow/eco_functional.tcl``,
-in two runs at 6 threads. Both levels need the ECO: the lane gains the register
+in two runs at 6 threads, with the ECO scripts of commits 57e4490 (first run)
+and e53af58 (second run; the scripts have not changed since). Both levels need the ECO: the lane gains the register
 and the masked fail flags, and the top's APB decode must pass lane word 0x007
 to the lanes (EC-1).
 
@@ -103,3 +104,45 @@ their neighbours (a trial with every layer frozen: Metal1 60 changes, Metal2
 The level above the lane failed ``levels``, ``gatesim``, ``power``, ``ir`` and
 ``mutants`` for the same bench. ``record`` had no rows for the new
 configurations yet.
+
+Bench and record
+----------------
+
+The fail mask sequence now runs inside the ``apb`` run, so the bench keeps
+12 runs, and it reads only the unit's ports. The lane bus edges are held by a
+lane-level extra bench (``tb/lane_mask_tb.sv``). On the same layouts, with the
+figures recorded (``--record``), both configurations passed whole
+(``runs/excerpts/028-eco-final-signoff.txt``)::
+
+    SIGNOFF PASS lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS scu_eco: 32 passed; not applicable: faults, record
+
+Every own check then passed on the ECO layouts (``make eco-signoff``'s own
+checks, run by hand on the working build):
+
+==========================  ================================================
+Check                       Result
+==========================  ================================================
+Flat timing                 setup +0.016 ns (func, slow), hold +0.050 ns
+                            (func, fast)
+Branch windows              top 0.607 ns, lanes 0.676 to 0.684 ns at slow;
+                            closest edges 6.720 ns apart at slow, 7.110 ns
+                            at fast
+Clock slew                  worst 0.339 ns (``pclk`` at the clock switch)
+Hold buffers                lane 3.27%, top 2.65%
+Scan shift                  8 unit chains of 902 or 901 flops
+Shift IR                    0.232% at 1.25 times the shift workload
+Final floorplan             lane 69.5% after placement and repair (ceiling
+                            70%), top centre 56.1%
+Four-state                  222 cycles, every control output known
+Fill timing                 no endpoint fails; top setup +0.091 to
+                            +0.079 ns
+==========================  ================================================
+
+The static drop at the functional workload is 0.167% in the lane and 0.688%
+at the top (sign-off), and 1.069% on VDD for the two together at 1.25 times
+the workload. The filled streams, each equal to the file that its sign-off
+read::
+
+    f2eae6febe4493807c82334775e19781a99e22a643061f593c7b2a3a1b2d5cd1  build/eco/lane/views/scu_lane.gds
+    8161fbafbcf9814d889588356c9f5b475e328d906c66d3b3c2171156f4d6b915  build/eco/scu/views/keatite_scu.gds

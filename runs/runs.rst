@@ -339,3 +339,36 @@ area in um2.
      - 0
      - 134,823
      - 027-release-runs
+   * - 028
+     - lane
+     - 57e4490
+     - fail mask ECO, first run: sign-off fails fanout (12 pins over 8) and frozen placement (116 cells removed, 40 of them the tree's dummy loads)
+     - +0.008
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 203,313
+     - 028-fail-mask-eco
+   * - 028
+     - lane
+     - e53af58
+     - fail mask ECO, second run: SIGNOFF PASS (lane_eco, 30 checks), 119 cells added, 76 removed, 0 moved
+     - +0.016
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 204,044
+     - 028-fail-mask-eco
+   * - 028
+     - top
+     - e53af58
+     - fail mask ECO of the APB decode: SIGNOFF PASS (scu_eco, 32 checks), 15 cells added, 4 removed, 0 moved, and every own check on both ECO layouts
+     - +0.091
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 134,921
+     - 028-fail-mask-eco

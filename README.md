@@ -233,7 +233,21 @@ chains 902 or 901.
 | Final floorplan | passes; lane utilization 69.5% after placement and repair (ceiling 70%), top centre 56.1% | own check, run 028 |
 | Four-state | passes, 222 cycles with every control output known | own check, run 028 |
 
-Release 1.1 is not yet signed off: see the open items below.
+| Static drop, functional workload | lane 0.167%, top 0.688%; together 1.069% at 1.25 times | sign-off and own check, run 028 |
+| Shift-mode drop at 1.25 times | 0.232% | own check, run 028 |
+| Sign-off | `lane_eco` SIGNOFF PASS (30 checks), `scu_eco` SIGNOFF PASS (32 checks) | run 028 |
+
+The ECO layouts' filled streams, each equal to the file that its sign-off
+read (run 028):
+
+    f2eae6febe4493807c82334775e19781a99e22a643061f593c7b2a3a1b2d5cd1  build/eco/lane/views/scu_lane.gds
+    8161fbafbcf9814d889588356c9f5b475e328d906c66d3b3c2171156f4d6b915  build/eco/scu/views/keatite_scu.gds
+
+The lane-level bench that holds the mask to its lane bus edges runs as the
+lane's extra bench, which sign-off leaves out at a release, and the main
+bench alone passes a lane whose mask loads one edge late. The lane's
+utilization after the ECO is 69.5% against the floorplan check's ceiling of
+70%.
 
 ## Release 1.0.1
 
