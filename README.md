@@ -94,6 +94,12 @@ four-state, timing with the fill extracted), all run by `make signoff`; a top
 that rebuilds to the same layout from its commit at a fixed thread count; and
 hand-off timing that equals sign-off's.
 
+Release 1.1 (the fail mask ECO on these layouts, run 028): both ECO
+configurations pass whole (`lane_eco` and `scu_eco`, SIGNOFF PASS), every own
+check passes on the ECO layouts, the review of the change is entered as EC-1
+to EC-10, and the fail mask is verified at the unit's ports and, by a
+lane-level bench, at the lane bus (see Release 1.1 below).
+
 Open: nothing in `signoff/pending`.
 
 Margins that remain thin, each at its cause:
@@ -132,6 +138,15 @@ Known weaknesses, listed and left as they are:
   late fall of `scan_en` (R-17) is covered only by the bench run `scan`.
 - The fill's effect on timing is an upper estimate, with the fill extracted as
   grounded metal (`make fill-timing`).
+- The top needed a functional ECO too, because its APB decode ended the lane
+  registers at word 6 (EC-1). Its frozen items are therefore the ports,
+  outline, placement, clock tree and the two supply layers, not the netlist
+  or Metal1 to Metal5.
+- The lane bus edges of the fail mask are held only by the lane's extra
+  bench, which sign-off leaves out at a release. The main bench passes a lane
+  whose mask loads one edge late.
+- The ECO's hold repair reads new nets without parasitics, which reads hold
+  short. Sign-off, on extracted parasitics, gives the lane +0.050 ns at fast.
 - The RTL was changed after the freeze once, in the loop filter and the phase
   fanout, for the -5.011 ns setup path of run 012 (commit d9304ab, run 014).
 
