@@ -165,8 +165,9 @@ also runs the mutant proofs of both designs and their failing cases, finds the
 lane's ECO patch against the released synthesis and shows its proof failing on
 too few simulation vectors (`make eco-netlist-selftest`), and shows its own step
 count failing on a list with a failing step. It prints `ci: N passed, M failed,
-of K steps` and fails unless every listed step passed. It took 5 min 39 s in
-a clean clone on 15 cores, beside two 6-thread builds (commit e315469).
+of K steps` and fails unless every listed step passed. It took about 18
+minutes in a clean clone of f775218 on 15 cores, beside two 6-thread builds
+(14 of 14 steps passed).
 
 `make signoff` builds both levels from a clean checkout to GDS (synthesis,
 floorplan, grid, placement, scan stitching, clock tree, routing, ECO, GDS,
