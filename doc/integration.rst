@@ -63,6 +63,12 @@ capture  typ     +0.489      +0.109     +0.631     +0.136
 capture  fast    +0.687      +0.050     +0.953     +0.054
 =======  ======  ==========  =========  =========  ========
 
+The filled streams of release 1.1, each equal to the file that its level's
+sign-off read (run 028)::
+
+    f2eae6febe4493807c82334775e19781a99e22a643061f593c7b2a3a1b2d5cd1  build/eco/lane/views/scu_lane.gds
+    8161fbafbcf9814d889588356c9f5b475e328d906c66d3b3c2171156f4d6b915  build/eco/scu/views/keatite_scu.gds
+
 The rest of this guide describes release 1.0.1. Its figures hold for release
 1.1 except where this section gives others.
 

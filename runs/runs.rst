@@ -372,3 +372,14 @@ area in um2.
      - 0
      - 134,921
      - 028-fail-mask-eco
+   * - 029
+     - both
+     - f775218
+     - release 1.1: two clean-clone make signoff runs (PASS before and after the ECO, identical layouts), --release of lane_eco and scu_eco (PASS)
+     - +0.091
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 134,921
+     - 029-release-1.1

@@ -94,8 +94,9 @@ four-state, timing with the fill extracted), all run by `make signoff`; a top
 that rebuilds to the same layout from its commit at a fixed thread count; and
 hand-off timing that equals sign-off's.
 
-Release 1.1 (the fail mask ECO on these layouts, run 028): both ECO
-configurations pass whole (`lane_eco` and `scu_eco`, SIGNOFF PASS), every own
+Release 1.1 (the fail mask ECO on these layouts, runs 028 and 029): both ECO
+configurations pass whole and at a release (`lane_eco` and `scu_eco`, SIGNOFF
+PASS), every own
 check passes on the ECO layouts, the review of the change is entered as EC-1
 to EC-10, and the fail mask is verified at the unit's ports and, by a
 lane-level bench, at the lane bus (see Release 1.1 below).
@@ -182,8 +183,9 @@ both GDS files, held to the files that sign-off read, to `build/views/gds.sha256
 (`make gds-checksums`).
 It then applies the fail mask ECO to both released layouts and signs off
 `signoff/lane_eco.toml` and `signoff/scu_eco.toml` whole, with every own check
-on the ECO layouts (`make eco-signoff`). It needs no variable set by hand. At 6 threads it took 58 minutes in a clean
-clone of 02d43ce, two such runs side by side (run 027). `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
+on the ECO layouts (`make eco-signoff`). It needs no variable set by hand. At 6 threads it took 2 h 2 min in a clean
+clone (7,299 s and 7,296 s, two such runs side by side, run 029), of which
+release 1.0.1 alone took 58 minutes in run 027. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
 the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
 settings.
@@ -258,6 +260,20 @@ read (run 028):
 
     f2eae6febe4493807c82334775e19781a99e22a643061f593c7b2a3a1b2d5cd1  build/eco/lane/views/scu_lane.gds
     8161fbafbcf9814d889588356c9f5b475e328d906c66d3b3c2171156f4d6b915  build/eco/scu/views/keatite_scu.gds
+
+Release 1.1 is the commit tagged `release-1.1`, the one that completes this
+section. Its layouts come from the ECO scripts of commit e53af58 on the
+layouts of release 1.0.1.
+
+| Check | Result |
+|---|---|
+| `make signoff` in two clean clones, lock beside each, 6 threads | PASS: release 1.0.1 at both levels (lane 29 checks, top 32), the ECO at both levels (`lane_eco` 31, `scu_eco` 33) and every own check before and after the ECO |
+| Release 1.0.1 rebuilt by those clones | byte-identical `final.def` and filled GDS to run 027 at both levels |
+| ECO layouts of the two clones and the working build | byte-identical `final.def` and filled GDS at both levels |
+| `signoff run signoff/lane_eco.toml --release` | SIGNOFF PASS, 31 checks |
+| `signoff run signoff/scu_eco.toml --release` | SIGNOFF PASS, 33 checks |
+
+Run 029 records these runs. The tools were those of release 1.0.1.
 
 The lane-level bench that holds the mask to its lane bus edges runs as the
 lane's extra bench, which sign-off leaves out at a release, and the main
