@@ -148,6 +148,9 @@ Known weaknesses, listed and left as they are:
   whose mask loads one edge late.
 - The ECO's hold repair reads new nets without parasitics, which reads hold
   short. Sign-off, on extracted parasitics, gives the lane +0.050 ns at fast.
+- Sign-off's mutant draw of the patched lane catches 29 of 30. A draw with
+  another seed (2), run by hand, caught 25 of 30 (83.3%, under the 85% bar);
+  its survivors are in released slip, deskew, trace and reset logic.
 - The RTL was changed after the freeze once, in the loop filter and the phase
   fanout, for the -5.011 ns setup path of run 012 (commit d9304ab, run 014).
 
@@ -232,7 +235,8 @@ buffers and one delay cell. The 76 removed cells are released logic that the
 new fail flags and read data no longer use, listed as the frozen placement's
 exceptions. The goals were set from estimates before the first ECO sign-off:
 the lane's before any ECO stage had run, the top's after the review showed
-that the top needs an ECO. The top keeps its ports, outline, placement, clock
+that the top needs an ECO and a trial of the patch script on the top had
+counted 15 new cells. The top keeps its ports, outline, placement, clock
 tree and supply layers, but not its netlist or Metal1 to Metal5, which the
 15 new cells and the 34 rerouted nets change. The eight mask flops are scan
 flops, one in each lane chain, so every lane chain has 199 flops and the unit
