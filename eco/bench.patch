@@ -92,7 +92,7 @@
          return;
 --- a/tb/keatite_scu_tb.sv
 +++ b/tb/keatite_scu_tb.sv
-@@ -158,6 +158,13 @@
+@@ -160,6 +160,13 @@
    bit [31:0] wr_data_q [$];
    int        rearm_close_at = -1;
  
@@ -106,7 +106,7 @@
    // Scan windows: 0 the pulses follow the model of the controller, 1 each edge may or may not step all branches
    int        scan_watch = 0;
    int        scan_steps = 0;
-@@ -325,6 +332,17 @@
+@@ -335,6 +342,17 @@
      end
    endfunction
  
@@ -124,7 +124,7 @@
    function automatic void core_cycle();
      inputs_t in = cur_in;
      in.rst_n = rst_at_edge;
-@@ -368,7 +386,10 @@
+@@ -378,7 +396,10 @@
      rst_fell = 0;
  
      // compare
@@ -136,7 +136,7 @@
      if (judge_core && model.capture_valid()) begin
        valid_cycles++;
        if (capture_fail != 0) fails_seen++;
-@@ -411,6 +432,9 @@
+@@ -421,6 +442,9 @@
  
    int last_waits = 0;
    int apb_presetn_rise = -1000;
@@ -146,7 +146,7 @@
  
    task automatic apb_raw(input bit write, input bit [15:0] addr, input bit [31:0] data,
                           output bit [31:0] rdata, output bit err, output int waits, output bit aborted);
-@@ -478,6 +502,7 @@
+@@ -488,6 +512,7 @@
      int start_model_cycle;
      string expect_text;
      bit model_read = !write && kind == 2;
@@ -154,7 +154,7 @@
      int resets = model_resets;
      if (!presetn) wait (presetn);
      if (!immediate) @(negedge pclk);
-@@ -488,10 +513,12 @@
+@@ -498,10 +523,12 @@
        rd_active = 1;
      end
      if (write && addr == 16'h002C && data[0]) model.rearm_begin();
@@ -179,7 +179,7 @@
  
    // Traffic that keeps the loop and the lanes busy
    function automatic void busy_traffic();
-@@ -994,9 +995,9 @@
+@@ -1207,9 +1208,9 @@
    task automatic test_apb();
      bit [31:0] v;
      bit [31:0] top_reset [16] = TOP_RESET;
@@ -192,7 +192,7 @@
      start_run();
      expect_reset_values();
  
-@@ -1085,6 +1086,12 @@
+@@ -1298,6 +1299,12 @@
      rd_expect(NOMINAL_PHASE, 5);
      rd_expect(lane_addr(3, SLIP_RUN), 'h21);
      cycles(20);
@@ -205,7 +205,7 @@
    endtask
  
    // Scan sequences, as far as the ports show them on the RTL and on every netlist
-@@ -1302,3 +1309,360 @@
+@@ -1536,3 +1543,360 @@
        endcase
      end
    endtask

@@ -1,6 +1,6 @@
 --- a/tb/lane_mask_tb.sv
 +++ b/tb/lane_mask_tb.sv
-@@ -0,0 +1,340 @@
+@@ -0,0 +1,397 @@
 +// Lane fail mask testbench
 +
 +`timescale 1ns/1ps
@@ -32,7 +32,8 @@
 +
 +  scu_lane dut (.*);
 +
-+  localparam logic [10:0] FAIL_STATUS = 11'h004, FAIL_MASK = 11'h007, HOLE = 11'h00F;
++  localparam logic [10:0] FAIL_STATUS = 11'h004, FAIL_MASK = 11'h007, HOLE = 11'h00F, TRACE_POINTER = 11'h006,
++                          CAPTURE_TRACE = 11'h400, EDGE_TRACE = 11'h600;
 +  localparam int HISTORY = 64;
 +
 +  string test_name = "fail_mask";
@@ -200,6 +201,41 @@
 +    if (v !== value) error($sformatf("word %h reads %h, expected %h", addr, v, value));
 +  endtask
 +
++  // One request to a trace word, answered once within 8 edges. The bus carries other values after the request
++  // cycle, so a read must keep the address it was given.
++  task automatic trace_request(input bit write, input logic [10:0] addr, output bit [31:0] rdata);
++    int waited = 0;
++    rdata = '0;
++    @(negedge clk);
++    reg_req_valid = 1;
++    reg_req_write = write;
++    reg_req_addr = addr;
++    reg_req_wdata = '1;
++    @(negedge clk);
++    reg_req_valid = 0;
++    reg_req_write = $urandom;
++    reg_req_addr = $urandom;
++    reg_req_wdata = $urandom;
++    while (reg_rsp_valid !== 1 && waited < 8) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (reg_rsp_valid !== 1) begin
++      error($sformatf("trace word %h not answered within 8 edges", addr));
++      return;
++    end
++    rdata = reg_rsp_rdata;
++    @(negedge clk);
++    if (reg_rsp_valid !== 0) error($sformatf("trace word %h answered twice", addr));
++  endtask
++
++  // Trace words are read-only, and a write answers 0
++  task automatic trace_write(logic [10:0] addr);
++    bit [31:0] v;
++    trace_request(1, addr, v);
++    if (v !== 0) error($sformatf("write to trace word %h answers %h, expected 0", addr, v));
++  endtask
++
 +  task automatic idle(int n);
 +    repeat (n) @(negedge clk);
 +  endtask
@@ -243,7 +279,8 @@
 +  endtask
 +
 +  task automatic test_fail_mask();
-+    int e;
++    int e, entry;
++    bit [31:0] pointer, word;
 +
 +    // Reset from time zero
 +    note("reset");
@@ -320,6 +357,26 @@
 +    if (fail_word[slot(e)] != 8'hFF || !evt_word[slot(e + 1)])
 +      error($sformatf("after reset capture_fail %h, evt_fail %b", fail_word[slot(e)], evt_word[slot(e + 1)]));
 +    read_expect(FAIL_STATUS, 'hFF);
++
++    // Fill the trace with ones, then write its words: the answer is 0, as for every write
++    note("writes to trace words that hold ones");
++    judge = 0;
++    sample_word = '1;
++    idle(40);
++    request(0, TRACE_POINTER, 0, pointer);
++    entry = (pointer[7:0] + 8'd252) % 256;
++    trace_write(CAPTURE_TRACE + 11'(2 * entry));
++    trace_write(CAPTURE_TRACE + 11'(2 * entry + 1));
++    trace_write(EDGE_TRACE + 11'(2 * entry));
++    trace_write(EDGE_TRACE + 11'(2 * entry + 1));
++    for (int half = 0; half < 2; half++) begin
++      while (edge_count % 2 != half) @(negedge clk);
++      trace_request(0, CAPTURE_TRACE + 11'(2 * entry + half), word);
++      if (word !== '1) error($sformatf("capture trace entry %0d half %0d reads %h, expected ones", entry, half, word));
++    end
++    sample_word = '0;
++    reg_req_write = 0;
++    reg_req_addr = '0;
 +  endtask
 +
 +  // Run

@@ -111,3 +111,33 @@
      .slip_clear(), .fail_clear(), .limit_clear(), .offset_load(), .offset_value(), .pin_offset(pin_offset),
      .slip_seen(slip_seen), .slip_direction(slip_direction), .fail_seen(fail_seen), .offset_limit(offset_limit),
      .trace_pointer(pointer), .trace_frozen(frozen), .trace_read_start(start), .trace_read_address(address),
+--- a/verif/mutants/proof_lane92.sv
++++ b/verif/mutants/proof_lane92.sv
+@@ -47,8 +47,8 @@
+     .reg_rsp_rdata(regs_gold[32:1]), .track_enable(regs_gold[33]), .slip_enable(regs_gold[34]),
+     .deskew_threshold(regs_gold[41:35]), .slip_run(regs_gold[49:42]), .slip_clear(regs_gold[57:50]),
+     .fail_clear(regs_gold[65:58]), .limit_clear(regs_gold[73:66]), .offset_load(regs_gold[81:74]),
+-    .offset_value(regs_gold[87:82]), .pin_offset(pin_offset), .slip_seen(slip_seen),
+-    .slip_direction(slip_direction), .fail_seen(fail_seen), .offset_limit(offset_limit),
++    .offset_value(regs_gold[87:82]), .fail_mask(regs_gold[95:88]), .pin_offset(pin_offset),
++    .slip_seen(slip_seen), .slip_direction(slip_direction), .fail_seen(fail_seen), .offset_limit(offset_limit),
+     .trace_pointer(pointer_gold), .trace_frozen(frozen_gold), .trace_read_start(start_gold),
+     .trace_read_address(address_gold), .trace_read_done(done_gold), .trace_read_data(data_gold));
+   lane_regs_mutant u_mutant_regs (
+@@ -57,12 +57,12 @@
+     .reg_rsp_rdata(regs_mutant[32:1]), .track_enable(regs_mutant[33]), .slip_enable(regs_mutant[34]),
+     .deskew_threshold(regs_mutant[41:35]), .slip_run(regs_mutant[49:42]), .slip_clear(regs_mutant[57:50]),
+     .fail_clear(regs_mutant[65:58]), .limit_clear(regs_mutant[73:66]), .offset_load(regs_mutant[81:74]),
+-    .offset_value(regs_mutant[87:82]), .pin_offset(pin_offset), .slip_seen(slip_seen),
+-    .slip_direction(slip_direction), .fail_seen(fail_seen), .offset_limit(offset_limit),
++    .offset_value(regs_mutant[87:82]), .fail_mask(regs_mutant[95:88]), .pin_offset(pin_offset),
++    .slip_seen(slip_seen), .slip_direction(slip_direction), .fail_seen(fail_seen), .offset_limit(offset_limit),
+     .trace_pointer(pointer_mutant), .trace_frozen(frozen_mutant), .trace_read_start(start_mutant),
+     .trace_read_address(address_mutant), .trace_read_done(done_mutant), .trace_read_data(data_mutant));
+-  assign regs_gold[111:88] = '0;
+-  assign regs_mutant[111:88] = '0;
++  assign regs_gold[111:96] = '0;
++  assign regs_mutant[111:96] = '0;
+ 
+   lane_trace u_gold_trace (
+     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .capture_data(capture_data), .edge_fields(edge_fields),

@@ -117,6 +117,7 @@ module keatite_scu_tb;
   bit  gen_val [33];
   int  gen_bit [33];
   bit  gen_alternate [33];
+  bit  gen_pairs [33];
   int  gen_drift_every [33];
   int  gen_drift_dir [33];
   bit  gen_jitter [33];
@@ -135,6 +136,7 @@ module keatite_scu_tb;
   int  exp_gap_period = 0;
   int  exp_gap_len = 0;
   bit [31:0] flip_next = '0;
+  int  flip_bit = -1;
   int  fails_seen = 0;
   int  valid_cycles = 0;
 
@@ -173,6 +175,7 @@ module keatite_scu_tb;
       gen_val[s] = 0;
       gen_bit[s] = 0;
       gen_alternate[s] = 0;
+      gen_pairs[s] = 0;
       gen_drift_every[s] = 0;
       gen_drift_dir[s] = 0;
       gen_jitter[s] = 0;
@@ -195,10 +198,12 @@ module keatite_scu_tb;
     cur_in.expect_valid = 0;
   end
 
-  // Start a bit stream; its first boundary falls on sample skew of the next word
-  function automatic void stream(int s, bit alternate, int skew, int drift_every = 0, int drift_dir = 0, bit jitter = 0);
+  // Start a bit stream; its first boundary falls on sample skew of the next word. Pairs repeat 0011.
+  function automatic void stream(int s, bit alternate, int skew, int drift_every = 0, int drift_dir = 0, bit jitter = 0,
+                                 bit pairs = 0);
     gen_mode[s] = STREAM;
     gen_alternate[s] = alternate;
+    gen_pairs[s] = pairs;
     gen_drift_every[s] = drift_every;
     gen_drift_dir[s] = drift_dir;
     gen_jitter[s] = jitter;
@@ -206,7 +211,7 @@ module keatite_scu_tb;
     gen_len[s] = 4;
     gen_pos[s] = (4 - skew % 4) % 4;
     gen_bit[s]++;
-    gen_val[s] = alternate ? ~gen_val[s] : rnd() & 1;
+    gen_val[s] = pairs ? gen_bit[s][1] : alternate ? ~gen_val[s] : rnd() & 1;
     bit_value[s][gen_bit[s] % RING] = gen_val[s];
   endfunction
 
@@ -233,7 +238,7 @@ module keatite_scu_tb;
           if (gen_pos[s] >= gen_len[s]) begin
             gen_pos[s] = 0;
             gen_bit[s]++;
-            gen_val[s] = gen_alternate[s] ? ~gen_val[s] : rnd() & 1;
+            gen_val[s] = gen_pairs[s] ? gen_bit[s][1] : gen_alternate[s] ? ~gen_val[s] : rnd() & 1;
             bit_value[s][gen_bit[s] % RING] = gen_val[s];
             gen_len[s] = 4;
             if (gen_drift_every[s] != 0 && gen_bit[s] % gen_drift_every[s] == 0) gen_len[s] += gen_drift_dir[s];
@@ -260,6 +265,11 @@ module keatite_scu_tb;
     return (model.phase() + model.W / 2 + r) % 4;
   endfunction
 
+  // The same for pin p at its present offset
+  function automatic int pin_skew(int p, int r);
+    return (model.select_base(p) + r) % 4;
+  endfunction
+
   // Fix the bit alignment of pins captured by bit index from now on
   function automatic void align_bits(int p);
     int s0 = 16 * (int'(cycle) - model.N) + model.select_base(p);
@@ -280,7 +290,7 @@ module keatite_scu_tb;
           data[4*p + k] = sample_at(p, 16 * (int'(cycle) - model.N) + model.select_base(p) + 4 * k - 4 * exp_shift[p]);
     for (int p = 0; p < 32; p++)
       if (flip_next[p]) begin
-        int k = rnd() % 4;
+        int k = flip_bit >= 0 ? flip_bit : rnd() % 4;
         data[4*p + k] = !data[4*p + k];
       end
     flip_next = '0;

@@ -362,6 +362,12 @@
     rd_expect(lane_addr(0, PIN_OFFSET + 5), model.W - 1);
     for (int n = 0; n < 4; n++)
       for (int q = 0; q < 8; q++)
+        if (n != 0 || q < 2 || q > 5) begin
+          wr(lane_addr(n, PIN_OFFSET + q), model.W + (8 * n + q) % (64 - model.W));
+          rd_expect(lane_addr(n, PIN_OFFSET + q), model.W - 1);
+        end
+    for (int n = 0; n < 4; n++)
+      for (int q = 0; q < 8; q++)
         if (n != 0 || q < 2 || q > 5) wr(lane_addr(n, PIN_OFFSET + q), model.W / 2);
     for (int p = 0; p < 32; p++) stream(p, 0, skew(2));
     run_cycles(100, "capture with written offsets");
@@ -401,6 +407,109 @@
     cycles(12);
     for (int n = 0; n < 4; n++) for (int q = 0; q < 8; q++) rd(lane_addr(n, PIN_OFFSET + q), v);
     for (int n = 0; n < 4; n++) rd(lane_addr(n, OFFSET_LIMIT), v);
+
+    deskew_limits();
+    deskew_thresholds();
+    deskew_held_votes();
+    deskew_vote_powers();
+  endtask
+
+  task automatic centre_offsets();
+    for (int n = 0; n < 4; n++) for (int q = 0; q < 8; q++) wr(lane_addr(n, PIN_OFFSET + q), model.W / 2);
+  endtask
+
+  // Push even pins against the top of the window and odd pins against the bottom, then clear each limit bit alone
+  task automatic deskew_limits();
+    note("every pin at a window end, limit bits cleared one at a time");
+    all_pins(QUIET);
+    cycles(12);
+    for (int n = 0; n < 4; n++) begin
+      for (int q = 0; q < 8; q++) wr(lane_addr(n, PIN_OFFSET + q), q % 2 ? 0 : model.W - 1);
+      wr(lane_addr(n, OFFSET_LIMIT), 'hFF);
+    end
+    for (int p = 0; p < 32; p++) stream(p, 1, pin_skew(p, p % 2));
+    cycles(40);
+    all_pins(QUIET);
+    cycles(12);
+    for (int n = 0; n < 4; n++) rd_expect(lane_addr(n, OFFSET_LIMIT), 'hFF);
+    for (int q = 0; q < 8; q++)
+      for (int n = 0; n < 4; n++) begin
+        wr(lane_addr(n, OFFSET_LIMIT), 1 << q);
+        rd_expect(lane_addr(n, OFFSET_LIMIT), 8'(8'hFF << (q + 1)));
+      end
+  endtask
+
+  // A threshold with one bit set must not act as 1: on random samples the first small sum would step
+  task automatic deskew_thresholds();
+    int thresholds [5] = '{2, 4, 8, 32, 64};
+    note("thresholds 2, 4, 8, 32 and 64 on random samples");
+    for (int round = 0; round < 5; round++) begin
+      all_pins(QUIET);
+      cycles(12);
+      for (int n = 0; n < 4; n++) wr(lane_addr(n, DESKEW_THRESHOLD), thresholds[(round + n) % 5]);
+      centre_offsets();
+      all_pins(RANDOM);
+      run_cycles(60, $sformatf("lane 0 threshold %0d", thresholds[round]));
+    end
+  endtask
+
+  // Votes held in the accumulators step the offsets, with the pins quiet, once the threshold falls to them
+  task automatic deskew_held_votes();
+    bit [31:0] v;
+    int empty = 0;
+    note("threshold lowered below the votes held");
+    all_pins(QUIET);
+    cycles(12);
+    for (int n = 0; n < 4; n++) wr(lane_addr(n, DESKEW_THRESHOLD), 127);
+    centre_offsets();
+    for (int p = 0; p < 32; p++) stream(p, 1, pin_skew(p, p % 2));
+    cycles(6);
+    all_pins(QUIET);
+    cycles(12);
+    for (int p = 0; p < 32; p++) if (model.s.lane[p / 8].votes[p % 8] == 0) empty++;
+    note($sformatf("%0d of 32 accumulators hold no votes", empty));
+    for (int n = 0; n < 4; n++) wr(lane_addr(n, DESKEW_THRESHOLD), 1);
+    cycles(8);
+    for (int n = 0; n < 4; n++) begin
+      for (int q = 0; q < 8; q++) rd(lane_addr(n, PIN_OFFSET + q), v);
+      rd(lane_addr(n, OFFSET_LIMIT), v);
+    end
+  endtask
+
+  // Hold exactly 2**k votes in every accumulator as the threshold falls to 1, for k = 0 to 6, so that each bit of
+  // the held votes must step the offset. Bits of 16 samples give one early vote a cycle, while the transition
+  // lands on a sample point that is not the first of the span.
+  task automatic deskew_vote_powers();
+    bit [31:0] v;
+    int offset;
+    note("held votes of 1, 2, 4, 8, 16, 32 and 64 against a threshold lowered to 1");
+    for (int k = 0; k < 7; k++) begin
+      int target = 1 << k;
+      int held = 0;
+      int exact = 0;
+      for (int attempt = 0; attempt < 6 && held != target; attempt++) begin
+        int length = target + (attempt / 2 == 1 ? -1 : attempt / 2);
+        all_pins(QUIET);
+        cycles(12);
+        for (int n = 0; n < 4; n++) wr(lane_addr(n, DESKEW_THRESHOLD), 127);
+        offset = (model.phase() + model.W / 2) % 16 < 4 ? model.W / 2 + 4 : model.W / 2;
+        for (int n = 0; n < 4; n++) for (int q = 0; q < 8; q++) wr(lane_addr(n, PIN_OFFSET + q), offset);
+        // start from the quiet level, and stop at the level of the last bit or with one more transition
+        for (int p = 0; p < 32; p++) begin
+          gen_val[p] = 1;
+          stream(p, 1, pin_skew(p, 0), 1, 12);
+        end
+        cycles(length);
+        for (int p = 0; p < 32; p++) quiet(p, gen_val[p] ^ attempt % 2);
+        cycles(12);
+        held = model.s.lane[0].votes[0];
+      end
+      for (int p = 0; p < 32; p++) if (model.s.lane[p / 8].votes[p % 8] == target) exact++;
+      note($sformatf("%0d of 32 accumulators hold %0d votes", exact, target));
+      for (int n = 0; n < 4; n++) wr(lane_addr(n, DESKEW_THRESHOLD), 1);
+      cycles(8);
+      for (int n = 0; n < 4; n++) for (int q = 0; q < 8; q++) rd(lane_addr(n, PIN_OFFSET + q), v);
+    end
   endtask
 
   // Slip and fail
@@ -529,6 +638,102 @@
 
     // check that open runs do not outlive a core reset
     for (int turn = 0; turn < 2; turn++) slip_reset_mid_run(turn);
+
+    // long runs through every counter bit, and single failing bits
+    slip_long_runs('{200, 255, 130, 66});
+    slip_single_fails();
+  endtask
+
+  // Runs of one word short of the run length and one word past it, on data that repeats 0011 so that only
+  // the shifted direction scores better
+  task automatic slip_long_runs(int run_length [4]);
+    int longest = 0;
+    note($sformatf("long runs against run lengths %0d, %0d, %0d and %0d",
+                   run_length[0], run_length[1], run_length[2], run_length[3]));
+    for (int p = 0; p < 32; p++) exp_shift[p] = 0;
+    exp_on = 0;
+    for (int p = 0; p < 32; p++) stream(p, 0, skew(2), 0, 0, 0, 1);
+    cycles(12);
+    for (int p = 0; p < 32; p++) align_bits(p);
+    for (int n = 0; n < 4; n++) begin
+      wr(lane_addr(n, SLIP_RUN), run_length[n]);
+      wr(lane_addr(n, SLIP_STATUS), 'hFF);
+      if (run_length[n] > longest) longest = run_length[n];
+    end
+    for (int turn = 0; turn < 4; turn++) begin
+      int direction = turn < 2 ? 1 : -1;
+      bit past = turn % 2;
+      exp_on = 1;
+      cycles(4);
+      for (int c = 0; c < longest + 1; c++) begin
+        for (int p = 0; p < 32; p++) exp_shift[p] = c < run_length[p / 8] + (past ? 1 : -1) ? direction : 0;
+        cycles(1);
+      end
+      for (int p = 0; p < 32; p++) exp_shift[p] = 0;
+      cycles(4);
+      exp_on = 0;
+      cycles(8);
+
+      // check the seen bits, and the direction after a slip
+      for (int n = 0; n < 4; n++) begin
+        if (past) rd_expect(lane_addr(n, SLIP_STATUS), direction > 0 ? 'hFFFF : 'h00FF, 'hFFFF);
+        else rd_expect(lane_addr(n, SLIP_STATUS), 0, 'hFF);
+        wr(lane_addr(n, SLIP_STATUS), 'hFF);
+      end
+      note($sformatf("%0d runs %s the run length: %0d of 4", direction, past ? "past" : "short of", turn + 1));
+    end
+
+    // detection off holds both counters at 0, so even a run length of 1 declares nothing
+    note("detection off with a run length of 1, runs in both directions");
+    for (int n = 0; n < 4; n++) begin
+      wr(lane_addr(n, SLIP_RUN), 1);
+      wr(lane_addr(n, LANE_CTRL), 1);
+    end
+    exp_on = 1;
+    cycles(4);
+    for (int c = 0; c < 24; c++) begin
+      for (int p = 0; p < 32; p++) exp_shift[p] = c < 4 ? 0 : (c / 4 + p) % 2 ? 1 : -1;
+      cycles(1);
+    end
+    for (int p = 0; p < 32; p++) exp_shift[p] = 0;
+    cycles(4);
+    exp_on = 0;
+    cycles(8);
+    for (int n = 0; n < 4; n++) begin
+      rd_expect(lane_addr(n, SLIP_STATUS), 0, 'hFF);
+      wr(lane_addr(n, LANE_CTRL), 3);
+    end
+  endtask
+
+  // One failing bit of alternating data scores worse at both shifts than at none, so with a run length of 1
+  // it is a fail and never a slip. A fail in bit 0 or bit 3 puts four misses on one shift.
+  task automatic slip_single_fails();
+    note("single failing bits in bits 0 and 3 of alternating data, run length 1");
+    for (int p = 0; p < 32; p++) exp_shift[p] = 0;
+    exp_on = 0;
+    for (int p = 0; p < 32; p++) stream(p, 1, skew(2));
+    cycles(12);
+    for (int p = 0; p < 32; p++) align_bits(p);
+    for (int n = 0; n < 4; n++) begin
+      wr(lane_addr(n, SLIP_RUN), 1);
+      wr(lane_addr(n, SLIP_STATUS), 'hFF);
+      wr(lane_addr(n, FAIL_STATUS), 'hFF);
+    end
+    exp_on = 1;
+    cycles(4);
+    for (int i = 0; i < 16; i++) begin
+      flip_bit = i % 2 ? 3 : 0;
+      flip_next = '1;
+      cycles(3);
+    end
+    flip_bit = -1;
+    cycles(4);
+    exp_on = 0;
+    cycles(8);
+    for (int n = 0; n < 4; n++) begin
+      rd_expect(lane_addr(n, SLIP_STATUS), 0, 'hFF);
+      rd_expect(lane_addr(n, FAIL_STATUS), 'hFF);
+    end
   endtask
 
   // Shifted words of one pin in a round, as a first run, an aligned gap and a second run
@@ -654,6 +859,13 @@
     rd(16'h1004 + 8 * entry, v);
   endtask
 
+  // Lane trace words are read-only, so a write ends without an error and leaves the entry
+  task automatic write_entries(int entry);
+    for (int n = 0; n < 4; n++)
+      for (int word = 0; word < 4; word++)
+        wr(lane_addr(n, (word < 2 ? CAPTURE_TRACE : EDGE_TRACE) + 2 * entry + word % 2), '1);
+  endtask
+
   task automatic freeze_case(string what, int post, int parity, bit slip, bit [31:0] pins, bit deep = 0);
     bit [31:0] status, v;
     int pointer;
@@ -672,6 +884,7 @@
     pointer = status[15:8];
     if (status[1:0] != 2'b11) error($sformatf("TRACE_STATUS %h, expected triggered and frozen", status));
     for (int n = 0; n < 4; n++) rd_expect(lane_addr(n, TRACE_POINTER), {1'b1, 8'(pointer)}, 'h1FF);
+    if (deep) write_entries((pointer + 255) % 256);
     read_entries((pointer + 255) % 256);
     read_entries((pointer + 254) % 256, deep);
     if (deep) begin
@@ -1175,15 +1388,36 @@
       flip_next = rnd();
     end
 
+    // end on fails of every pin, so that the reset in test_mode shows on every lane's fail flags
+    exp_gap_period = 0;
+    for (int i = 0; i < 8; i++) begin
+      cycles(1);
+      flip_next = '1;
+    end
+
     note("test_mode high with the controller idle");
     @(negedge clk);
     #1.0;
     test_mode = 1;
-    watch_pulses(6, "after test_mode rose");
+    fork
+      watch_pulses(6, "after test_mode rose");
+      repeat (6) begin
+        cycles(1);
+        flip_next = '1;
+      end
+    join
     for (int i = 0; i < 30; i++) begin
       cycles(1);
       flip_next = rnd();
     end
+
+    // every internal reset comes straight from the pin in test_mode
+    note($sformatf("core reset in test_mode, fail flags %h", capture_fail));
+    @(negedge clk);
+    #1.3;
+    hold_core_reset(32 * clk_period);
+    cycles(8);
+    exp_gap_period = 3;
 
     // Scanned flip-flops shift chain data from here on, so the model is not compared until the recovery reset
     note("shift and capture, outputs judged only against the pulses of their branch");

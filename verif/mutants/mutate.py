@@ -83,6 +83,17 @@ MUTANTS = {
         "  always_ff @(posedge clk) begin\n"
         "    late_votes <= late_sum;\n"
         "  end\n")]),
+    "lane92": ("rtl/lane/lane_regs.sv", "lane_regs", [(
+        "  always_ff @(posedge clk or negedge rst_n) begin\n"
+        "    if (!rst_n) begin\n"
+        "      request_valid <= 1'b0;\n"
+        "    end else begin\n"
+        "      request_valid <= reg_req_valid;\n"
+        "    end\n"
+        "  end\n",
+        "  always_ff @(posedge clk) begin\n"
+        "    request_valid <= reg_req_valid;\n"
+        "  end\n")]),
 }
 
 

@@ -8,7 +8,7 @@ out=$1
 shift
 proofs=("$@")
 if [ ${#proofs[@]} -eq 0 ]; then
-  proofs=(lane16 lane33 scu12 scu23 scu31 bus lane_bus)
+  proofs=(lane16 lane33 lane92 scu12 scu23 scu31 bus lane_bus)
 fi
 
 if ! command -v sby > /dev/null; then
