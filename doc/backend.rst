@@ -387,6 +387,226 @@ The sign-off configurations ``signoff/lane_eco.toml`` and
 ``signoff/scu_eco.toml`` include the same locked limits, and their ``[frozen]``
 tables start from the released databases.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both levels of release 1.1, so that a later
+fix can be made in the metal layers alone. The spares are placed into the
+fill of the routed databases of release 1.1 (``build/eco/lane`` and
+``build/eco/scu``) by the spare stage, which writes ``spares.odb`` under
+``build/spares``. The final, extraction, fill, GDS and view stages then run
+as for the release. The spare stage itself needs new base layers, which is
+why it is done once, ahead of any fix that uses it.
+
+Group
+~~~~~
+
+Spares come in groups. Every group holds the same cells, of the kinds that
+the synthesized netlists of both levels use (``build/eco/*/synth.v``). The
+flip-flop is the scan twin that the scan stage gives every ``dfrbpq_1`` of
+the netlist, and the buffer and the delay cell are the ones that the repair
+stages use.
+
+========================  =====  ===============================================
+Cell                      Count  Use in a fix
+========================  =====  ===============================================
+``sg13g2_inv_1``          2      inverts a term, or with a NAND or NOR forms an
+                                 AND or OR
+``sg13g2_nand2_1``        2      qualifies a term, the most used gate of the lane
+``sg13g2_nor2_1``         2      qualifies a term of the other polarity
+``sg13g2_a21oi_1``        1      adds a term to an AND-OR decode or a next-state
+                                 cone, where a plain gate would need two levels
+``sg13g2_o21ai_1``        1      the same for an OR-AND cone (the most used
+                                 complex gate at both levels)
+``sg13g2_mux2_1``         1      a select or a hold of a register's value
+``sg13g2_xor2_1``         1      a polarity under control, a compare or a parity
+                                 bit
+``sg13g2_buf_8``          1      drives a long or heavily loaded net, or splits a
+                                 full clock leaf
+``sg13g2_dlygate4sd3_1``  1      mends hold on a new data or scan input
+``sg13g2_sdfrbpq_1``      1      a new state or pipeline bit, with the reset and
+                                 the scan input of every register of the design
+``sg13g2_tielo``          4      ties the group's inputs low
+``sg13g2_tiehi``          1      holds the flip-flop's reset inactive
+========================  =====  ===============================================
+
+A group has 13 spares and 5 tie cells, 60.96 um of row (230.4 um2). Its
+inputs are 27 that are tied low and one that is tied high, and each input
+goes to the nearest tie cell with room, at most 7 to a tie cell, under the
+kit's fanout limit of 8. The tie cells are spares as well: a fix that needs a
+constant takes one.
+
+Each spare is tied so that it never switches and never joins the design's
+structure:
+
+* Every input is on a tie cell of its own group. The output is left open,
+  with no net, which is harmless because an output is a driven node. An open
+  input would float, and the spare check fails on one.
+* The flip-flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low and its
+  ``RESET_B`` high. It is therefore no clock sink, so the tree, the branch
+  windows and the scan chains do not see it.
+* Spares, tie cells and tie nets are ``dont_touch`` in the database.
+
+Using a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix that uses the flip-flop moves ``CLK`` from its tie net to a
+clock leaf, and the other pins as follows. Each net it joins must have fewer
+than 8 loads. The reset and scan enable are buffered trees, and about half of
+their nets are full, so the fix takes the nearest net of the tree with room.
+
+=================  ====================================  ====================================
+Pin                Lane, or the top's core side          Top, APB side
+=================  ====================================  ====================================
+``CLK``            a leaf of the lane's clock, or at     a leaf of the switched APB clock
+                   the top of ``clock_top_registers``    (``clock_apb_registers``), or of
+                   (the top branch). A register outside  ``pclk_regs`` for a register outside
+                   the chains may take ``clk_regs``.     the chains
+``RESET_B``        the level's core reset                the synchronized ``presetn``
+``SCE``, ``SCD``   the chain where it adds the least     a top chain, as for the core side
+                   wire: ``SCD`` from the flip-flop
+                   ahead, ``Q`` to the ``SCD`` (or the
+                   lockup latch's ``D``) that follows
+=================  ====================================  ====================================
+
+A chain flip-flop must take a leaf of its own branch. On ``clk_regs``, ahead
+of the top's branch gates, it would be clocked at every edge in shift and
+break the stagger. Only 10 of the lane's 163 leaves of the free-running clock
+have room, and for 8 of the 15 groups the nearest is over 100 um away, so a
+fix may split a full leaf with the group's buffer. A new signal between the
+core and APB sides needs a ``[[crossing]]`` entry with its reason. After a
+fix, the level's chain file is written again, and the scan shift, branch
+windows, shift drop and sign-off's timing and crossings checks run on it.
+
+The lane is placed four times, so a lane fix is four identical edits. It uses
+the same spare in every lane and cannot serve one lane alone. The lane's
+abstract blocks Metal1 to TopMetal1 over the whole lane, so a metal-only lane
+fix leaves it unchanged, but the top still takes the lane's new stream and
+timing views and is signed off again. A lane flip-flop that joins a chain
+makes the unit's chains longer, so the chain file, the hand-off chain
+description and the shift counts change with it. The top's inventory and
+spare check see only the top's own spares, and sign-off's flat read of the
+top sees each lane's groups as well.
+
+Groups and distance
+~~~~~~~~~~~~~~~~~~~
+
+Groups sit where fixes are likely and close enough together that every
+standard cell has a spare of each kind nearby. The figure is the straight
+distance from a cell's centre to the centre of the nearest spare of each
+kind. A wire between them is up to 1.4 times as long.
+
+=====  ======  ========  ======================================================
+Level  Groups  Distance  Group centres before legalization, in um
+=====  ======  ========  ======================================================
+lane   15      150 um    datapath band: a grid of 5 by 2 at x = 95, 275, 455,
+                         635 and 815, y = 60 and 240; the register block at
+                         (430, 150); the pin channel between the SRAMs at x =
+                         150, 390 and 630, y = 455; the side region at (880,
+                         440)
+top    26      200 um    corridor: 12 at y = 34, every 360 um from x = 180;
+                         centre logic block: 6 at x = 1950, 2155 and 2360, y =
+                         150 and 290; loop trace band: 2 at x = 2030 and 2290,
+                         y = 495; north strip: 2 at the APB pins (x = 1905 and
+                         2410) and one just west of each lane's north pins (x
+                         = 760, 1720, 3240 and 4160), y = 667
+=====  ======  ========  ======================================================
+
+In the lane's band the grid's pitch of 180 um leaves at most 90 um to a group
+line in each direction, and the channel's three groups leave at most 120 um
+along it. At the top, the corridor's rows are only four, under the lanes, so
+its groups are a single line, and a cell halfway between two of them is
+about 180 um from both. The north strip's rows at each lane's north pins are
+full over 80 to 120 um and take no group, and its port buffers are at most
+about 160 um from a group. The two groups at the APB pins serve the port
+buffers there; fixes in the APB bridge take the centre's groups, which are
+closer to it.
+
+Cells are set down largest first, each in the free sites nearest its group's
+centre in which at most a third of the Metal2 tracks over the cell are taken,
+so that its pins can be reached. A group therefore spreads over up to about
+60 um, more in the full side region, and the distance figure is read on the
+legalized places.
+
+Area
+~~~~
+
+=====  ========  ===========  ===============  ==================================
+Level  Groups    Spare area   Utilization      Region
+=====  ========  ===========  ===============  ==================================
+lane   15        3,456 um2    69.5% to 70.7%   rows of the whole lane
+top    26        5,990 um2    1.5% of rows     8 groups (1,843 um2) in the centre
+=====  ========  ===========  ===============  ==================================
+
+The lane's placed cells stood at 69.5% after the functional ECO, and the 70%
+ceiling of the floorplan check is there to leave the placer and the repair
+stages room for buffers and routing. The spares are not placed by the
+placer. They take fill sites of a routed layout and add only short tie wires
+on Metal1 and Metal2, so they take nothing from the room that the ceiling
+keeps. The ceiling therefore stays at 70% for the cells that the flow places,
+and a spare layout is held to 71% with the spares counted, provided that the
+spare stage's routing leaves no marker and no overflow. The floorplan check
+reports both figures.
+
+Stage
+~~~~~
+
+The spare stage reads the level's final database of release 1.1 and works in
+this order:
+
+#. The fill is taken out, and the groups are set down as described above,
+   with every released cell locked. The stage stops if a released cell moved
+   (``flow/spares.tcl``).
+#. Each group's inputs are joined to its tie cells, and spares, tie cells and
+   tie nets are set ``dont_touch``. The fill is put back, and the stage writes
+   the placed database, its DEF and the inventory ``views/spares.csv``
+   (instance, master, group, kind, x and y).
+#. In a session of its own, started from the DEF, every released net is
+   turned into fixed special wiring, and the tie nets are routed on Metal1
+   and Metal2 alone (``flow/spares_route.tcl``). The stage stops on any
+   router marker.
+#. The tie nets' wiring is copied into the placed DEF
+   (``flow/spares_splice.py``), which is read back, checked for antennas and
+   written as ``spares.odb`` (``flow/spares_import.tcl``).
+
+The released nets are never rerouted, so Via2 and every layer above stay as
+released in the database. The fill of the stream depends on the
+near-critical nets, so the spare layouts take release 1.1's list of them
+rather than one read from their own timing. No released net changes, so the
+list is still right, and the metal fill from Via2 up comes out as released.
+
+The sign-off configurations ``signoff/lane_spares.toml`` and
+``signoff/scu_spares.toml`` include the locked limits. Their ``[frozen]``
+tables start from the databases of release 1.1:
+
+===============  ==================================================  =========
+Item             Kept                                                Goal
+===============  ==================================================  =========
+keep             pins, pin order (lane), outline, placement, clock   
+                 tree
+layers           Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
+                 TopMetal1, TopVia2, TopMetal2
+except           ``spare_*``: the new cells, never clocked
+cells added                                                          270 lane,
+                                                                     468 top
+cells moved,                                                         0
+removed and
+resized
+===============  ==================================================  =========
+
+Three own checks run on the spare layouts besides the others:
+
+* The spare check (``scripts/spare_check.tcl``) reads the inventory and the
+  final database, and fails unless every listed spare is placed where listed,
+  ``dont_touch``, has every input on a tie cell of its group and no load on
+  its output, is in no scan chain and on no clock net, and every standard
+  cell is within the level's distance of a spare of each kind.
+* The layer comparison (``scripts/layer_xor.py``) compares the filled stream
+  with release 1.1's on Via2 and every layer above, fill included, and fails
+  on any difference.
+* The floorplan check reads the placed cells against 70% and, with the
+  spares, against 71%.
+
 Settings by stage
 -----------------
 

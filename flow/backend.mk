@@ -101,14 +101,17 @@ $(LANE)/fill_nets.txt: $(LANE)/fill_nets.stamp
 # the top's straps, and waits for the top's final database.
 .PHONY: lane-fill
 lane-fill: $(LANE)/views/scu_lane.gds
-$(LANE)/fill.stamp: $(LANE)/final.gds $(LANE)/fill_nets.txt $(SCU)/final.odb FORCE
-	@$(STAMP) $@ "parent_layers=TopMetal2" $< $(LANE)/fill_nets.txt $(LANE)/final.def $(LANE_LEFS) \
+# A level whose nets are those of an earlier layout may take that layout's list (LANE_FILL_NETS, SCU_FILL_NETS)
+LANE_FILL_NETS ?= $(LANE)/fill_nets.txt
+SCU_FILL_NETS ?= $(SCU)/fill_nets.txt
+$(LANE)/fill.stamp: $(LANE)/final.gds $(LANE_FILL_NETS) $(SCU)/final.odb FORCE
+	@$(STAMP) $@ "parent_layers=TopMetal2" $< $(LANE_FILL_NETS) $(LANE)/final.def $(LANE_LEFS) \
 	  $(SCU)/final.def $(SCU_LEFS) flow/fill.py
 LANE_FILL = -rd in_file=$(LANE)/final.gds -rd top_name=scu_lane -rd def_file=$(LANE)/final.def -rd "lefs=$(LANE_LEFS)" \
   -rd parent_def=$(SCU)/final.def -rd "parent_lefs=$(SCU_LEFS)" -rd parent_layers=TopMetal2
 $(LANE)/views/scu_lane.gds: $(LANE)/fill.stamp
 	@mkdir -p $(@D)
-	@$(RUN) fill $(LANE)/logs/fill.log klayout -b -r flow/fill.py $(LANE_FILL) -rd nets=$(LANE)/fill_nets.txt -rd out_file=$@
+	@$(RUN) fill $(LANE)/logs/fill.log klayout -b -r flow/fill.py $(LANE_FILL) -rd nets=$(LANE_FILL_NETS) -rd out_file=$@
 
 $(LANE)/layout.png: $(LANE)/final.gds flow/picture.py
 	@$(RUN) picture $(LANE)/logs/picture.log klayout -zz -r flow/picture.py -rd gds_file=$< -rd png_file=$@
@@ -197,12 +200,12 @@ $(SCU)/fill_nets.stamp: $(SCU)/final.odb FORCE
 $(SCU)/fill_nets.txt: $(SCU)/fill_nets.stamp
 	$(call fill_nets,$(SCU_ENV),$(SCU))
 
-$(SCU)/fill.stamp: $(SCU)/final.gds $(SCU)/fill_nets.txt FORCE
-	@$(STAMP) $@ "blocks=scu_lane over_blocks=TopMetal2" $< $(SCU)/fill_nets.txt $(SCU)/final.def $(SCU_LEFS) flow/fill.py
+$(SCU)/fill.stamp: $(SCU)/final.gds $(SCU_FILL_NETS) FORCE
+	@$(STAMP) $@ "blocks=scu_lane over_blocks=TopMetal2" $< $(SCU_FILL_NETS) $(SCU)/final.def $(SCU_LEFS) flow/fill.py
 $(SCU)/views/keatite_scu.gds: $(SCU)/fill.stamp
 	@mkdir -p $(@D)
 	@$(RUN) fill $(SCU)/logs/fill.log klayout -b -r flow/fill.py -rd in_file=$(SCU)/final.gds -rd out_file=$@ \
-	  -rd top_name=keatite_scu -rd def_file=$(SCU)/final.def -rd "lefs=$(SCU_LEFS)" -rd nets=$(SCU)/fill_nets.txt \
+	  -rd top_name=keatite_scu -rd def_file=$(SCU)/final.def -rd "lefs=$(SCU_LEFS)" -rd nets=$(SCU_FILL_NETS) \
 	  -rd blocks=scu_lane -rd over_blocks=TopMetal2
 
 $(SCU)/layout.png: $(SCU)/final.gds flow/picture.py

@@ -75,7 +75,7 @@ $(SCU)/functional.odb: $(SCU)/functional.stamp
 	@cp $(RELEASE_SCU)/power_sources.toml $(SCU)/power_sources.toml
 	@$(SCU_BACKEND_ENV) RELEASE_DIR=$(RELEASE_SCU) $(RUN) eco $(SCU)/logs/functional.log $(BACKEND_OPENROAD) flow/eco_functional.tcl
 
-else
+else ifeq ($(LANE),$(RELEASE_LANE))
 
 # Both levels after the ECO, to GDS and views, once the release is built
 eco-lane: eco-source lane-final lane-views scu-final scu-views

@@ -75,6 +75,7 @@ set mix {
   mux2  sg13g2_mux2_1     1
   xor2  sg13g2_xor2_1     1
   buf   sg13g2_buf_8      1
+  delay sg13g2_dlygate4sd3_1 1
   flop  sg13g2_sdfrbpq_1  1
   tielo sg13g2_tielo      4
   tiehi sg13g2_tiehi      1

@@ -1,0 +1,72 @@
+# Tie nets of the spares, routed around the released wiring
+
+source $::env(CONFIG)
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/backend_$::env(LEVEL).tcl
+set out $::env(OUT_DIR)
+file mkdir $out/reports
+
+# Start from the DEF in a session of its own, from which only the tie wiring is taken
+read_def $out/spares_placed.def
+set block [ord::get_db_block]
+
+# Turn every released net into special wiring, which the router keeps as it is
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$net getName]]} {
+    error "spares: tie net [$net getName] is already routed"
+  }
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        odb::dbSBox_create $special_wire $via [expr {[$shape xMin] - [$via_box xMin]}] \
+          [expr {[$shape yMin] - [$via_box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+set ties [llength [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] spare_*]]
+puts "spares: $held released nets held as $shapes special shapes, $ties tie nets to route"
+
+# Route the tie nets on Metal1 to Metal3
+# With Metal1 and Metal2 alone the router still left 160 markers after 19 rounds, because released Metal2
+# already takes up to half the tracks over the spares. Via3 and every layer above stay as released.
+set_routing_layers -signal Metal1-Metal3
+global_route -congestion_report_file $out/reports/congestion_spares.rpt -verbose
+detailed_route -output_drc $out/reports/spares_drc.rpt -verbose 1
+set markers 0
+if {[file exists $out/reports/spares_drc.rpt]} {
+  set report [open $out/reports/spares_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "spares: $markers router markers"
+if {$markers} {
+  error "spares: the tie nets leave $markers router markers, see $out/reports/spares_drc.rpt"
+}
+
+write_def $out/spares_ties.def
+puts "spares: wrote $out/spares_ties.def"
