@@ -542,7 +542,7 @@ The lane's placed cells stood at 69.5% after the functional ECO, and the 70%
 ceiling of the floorplan check is there to leave the placer and the repair
 stages room for buffers and routing. The spares are not placed by the
 placer. They take fill sites of a routed layout and add only short tie wires
-on Metal1 and Metal2, so they take nothing from the room that the ceiling
+on Metal1 to Metal3, so they take nothing from the room that the ceiling
 keeps. The ceiling therefore stays at 70% for the cells that the flow places,
 and a spare layout is held to 71% with the spares counted, provided that the
 spare stage's routing leaves no marker and no overflow. The floorplan check
@@ -562,18 +562,21 @@ this order:
    the placed database, its DEF and the inventory ``views/spares.csv``
    (instance, master, group, kind, x and y).
 #. In a session of its own, started from the DEF, every released net is
-   turned into fixed special wiring, and the tie nets are routed on Metal1
-   and Metal2 alone (``flow/spares_route.tcl``). The stage stops on any
-   router marker.
+   turned into fixed special wiring, and the tie nets are routed on Metal1 to
+   Metal3 (``flow/spares_route.tcl``). The stage stops on any router marker.
 #. The tie nets' wiring is copied into the placed DEF
    (``flow/spares_splice.py``), which is read back, checked for antennas and
    written as ``spares.odb`` (``flow/spares_import.tcl``).
 
-The released nets are never rerouted, so Via2 and every layer above stay as
-released in the database. The fill of the stream depends on the
-near-critical nets, so the spare layouts take release 1.1's list of them
-rather than one read from their own timing. No released net changes, so the
-list is still right, and the metal fill from Via2 up comes out as released.
+The released nets are never rerouted, so every released shape stays where it
+was, and Via3 and every layer above stay as released. Via2 and Metal3 gain
+the tie wiring. Metal1 and Metal2 alone would have held Metal3 as well, but
+released Metal2 takes 22 to 53% of the tracks over the spares' sites, and the
+router still left 160 markers there after 19 rounds, where Metal1 to Metal3
+routed clean in 10. The fill of the stream depends on the near-critical
+nets, so the spare layouts take release 1.1's list of them rather than one
+read from their own timing. No released net changes, so the list is still
+right, and the fill from Via3 up comes out as released.
 
 The sign-off configurations ``signoff/lane_spares.toml`` and
 ``signoff/scu_spares.toml`` include the locked limits. Their ``[frozen]``
@@ -584,8 +587,8 @@ Item             Kept                                                Goal
 ===============  ==================================================  =========
 keep             pins, pin order (lane), outline, placement, clock   
                  tree
-layers           Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
-                 TopMetal1, TopVia2, TopMetal2
+layers           Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1,
+                 TopVia2, TopMetal2
 except           ``spare_*``: the new cells, never clocked
 cells added                                                          270 lane,
                                                                      468 top
@@ -602,7 +605,7 @@ Three own checks run on the spare layouts besides the others:
   its output, is in no scan chain and on no clock net, and every standard
   cell is within the level's distance of a spare of each kind.
 * The layer comparison (``scripts/layer_xor.py``) compares the filled stream
-  with release 1.1's on Via2 and every layer above, fill included, and fails
+  with release 1.1's on Via3 and every layer above, fill included, and fails
   on any difference.
 * The floorplan check reads the placed cells against 70% and, with the
   spares, against 71%.

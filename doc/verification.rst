@@ -350,6 +350,97 @@ mask compared (``make eco-mutant-proofs``, all 7 pass), and
 ``make eco-mutant-proofs-selftest`` shows ``lane16`` failing on a mask that
 resets to 1 in bit 0 (``tests/cases/mutant_lane16_mask_reset.sv``).
 
+Release 1.2: mutant draws with other seeds
+------------------------------------------
+
+A lane draw of the patched design with seed 2 caught 25 of 30 mutants
+(83.3%), under the 85% bar. Each survivor now has a stronger run, and the
+same draw catches 30 of 30 and 20 of 20 in control logic. The RTL did not
+change.
+
+=====================================  ======================================  ====================================
+Survivor (seed 2, patched lane)        Run that now catches it                 Failing line in the repeat
+=====================================  ======================================  ====================================
+``scu_reset_mux`` pin reset stuck at   ``scan``: a core reset held in test     ``capture_fail`` ffffffff, model
+1 (test-mode bypass)                   mode with the controller idle, after    00000000
+                                       fails on every pin
+``slip_detect`` bit 6 of the run       ``slip``: runs one word short of and    ``SLIP_STATUS`` 0xfbfb, model 0xffff
+counter stuck at 0                     one past run lengths 200, 255, 130
+                                       and 66, in both directions
+``lane_regs`` write flag stuck at 0    the lane bench: writes to trace words   write to trace word 434 answers
+in the trace read start                that hold ones answer 0                 ffffffff, expected 0
+``deskew_tracker`` limit clear stuck   ``deskew``: every pin pushed to a       ``OFFSET_LIMIT`` 0xfc, model 0xf8
+at 0 (pin 2)                           window end, each limit bit cleared
+                                       alone
+``lane_regs`` threshold bit stuck at   ``deskew``: thresholds 2, 4, 8, 32 and  ``capture_data differs``
+0 in the zero test                     64 on random samples
+``deskew_tracker`` vote gate enable    ``deskew``: votes held with the pins    ``PIN_OFFSET`` 0x18, model 0x19
+inverted (pins 6 and 0)                quiet, then the threshold lowered to 1
+``deskew_tracker`` bit 3 of the        ``deskew``: offsets above the window    ``PIN_OFFSET[7]`` 0x27, model 0x2f
+clamp constant (pin 7)                 read back as W-1 on every pin
+=====================================  ======================================  ====================================
+
+The trace write survivor cannot be seen at the unit's ports, because the
+APB side answers 0 on every write, so only the lane bench catches it. The
+lane bench runs for the patched design alone and does not count at a release.
+Runs for survivors of seeds 3 to 5 were added as well, and the proof
+``lane92`` shows that ``request_valid`` without a reset cannot be seen, given
+that the lane bus master is reset with the lane. The bench still has 12 runs,
+of about 6 to 8 s together.
+
+Draws with seeds 1 and 4 to 5 at both levels, and 2 and 3 on the patched lane,
+on the bench of commit 6b09803 (caught of 30, and of 20 in control logic):
+
+=====  ========  ====  =========  =========  ==================================================
+Level  Design    Seed  All        Control    Survivors
+=====  ========  ====  =========  =========  ==================================================
+lane   released  1     28         20         ``request_addr[9]`` in the limit decode
+                                             (proof ``lane16``), ``request_addr`` never reset
+                                             (``lane33``)
+lane   released  4     29         18         reset mux select stuck at 0 in test mode;
+                                             ``request_valid`` never reset (``lane92``);
+                                             ``!rst_n`` stuck at 1 in ``request_update``
+lane   released  5     30         18         ``request_update`` stuck at 1; ``rst_n``
+                                             inverted in ``request_update``
+lane   patched   1     29         20         ``request_addr[9]`` in the limit decode (``lane16``)
+lane   patched   2     30         20         none
+lane   patched   3     30         20         none
+lane   patched   4     29         19         reset mux select stuck at 0; ``request_valid``
+                                             never reset (``lane92``)
+lane   patched   5     30         20         none
+top    released  1     27         20         the three proved survivors (``scu12``, ``scu23``,
+                                             ``scu31``)
+top    released  4     27         17         clock switch sync stage inverted; loop trace
+                                             ``read_pending`` never reset; loop SRAM write
+                                             stuck; ``!requesting`` stuck at 1 in the APB
+                                             slave; ``corridor_reset`` never reset (two draws)
+top    released  5     28         17         clock switch sync stage inverted; strobe
+                                             ``previous_last`` never reset; lane 2
+                                             ``!odd`` stuck at 1 in ``read_issue``;
+                                             ``settle_count == 8`` stuck at 0; case ``QUIET``
+                                             stuck at 0 in the window search
+top    patched   1     28         20         ``scu12``, ``scu23``
+top    patched   4     27         17         as released, seed 4
+top    patched   5     28         17         as released, seed 5
+=====  ========  ====  =========  =========  ==================================================
+
+Every draw passes both bars (26 of 30 and 14 of 20). On the patched lane the
+figures include the lane bench. By the unit's bench alone, which is what
+counts at a release, the patched lane catches 29, 29, 30, 29 and 30 of 30 with
+seeds 1 to 5, and 20, 20, 20, 18 and 18 of 20. Open:
+
+* The reset mux select stuck at 0 (seed 4) differs only at the first lane
+  clock pulse after a reset released in test mode, which comes during a scan
+  sequence where nothing is compared. No run or proof covers it.
+* The ``request_update`` mutants of the released lane (seeds 4 and 5) and the
+  trace write mutant are caught only by the lane bench, which the released
+  lane does not have. At the unit's ports they show at most as extra APB wait
+  states, which the interface leaves open.
+* Nine kinds of top survivors of seeds 4 and 5 were not analysed.
+* The held-votes run sets its stream lengths from the model and prints how many
+  of the 32 accumulators reach their target (32 of 32 on this design). It
+  would pass with a weaker test if that count fell.
+
 Surviving mutants
 -----------------
 

@@ -78,8 +78,14 @@ spare-layers-selftest:
 	  -rd first=$(RELEASE_LANE)/views/scu_lane.gds -rd second=$(ECO)/lane/views/scu_lane.gds -rd top_name=scu_lane \
 	  -rd "layers=$(XOR_LAYERS)"
 
+# Show that the floorplan check holds the spare lane to the spare ceiling
+.PHONY: floorplan-spares-selftest
+floorplan-spares-selftest:
+	scripts/expect_failure.sh $(CHECKS)/selftest/floorplan_spares.log "spares" \
+	  env $(LANE_ENV) CHECK_STAGE=final CHECK_EDIT=tests/cases/floorplan_spares_over.tcl $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
 own-checks: spare-check spare-layers
-own-checks-selftest: spare-check-selftest spare-layers-selftest
+own-checks-selftest: spare-check-selftest spare-layers-selftest floorplan-spares-selftest
 
 else ifeq ($(LANE),$(RELEASE_LANE))
 

@@ -184,9 +184,12 @@ proc row_area {x0 y0 x1 y1} {
   }
   return [expr {$area / $::dbu / $::dbu}]
 }
-proc cell_area {x0 y0 x1 y1 {all 0}} {
+proc cell_area {x0 y0 x1 y1 {all 0} {spares 0}} {
   set area 0.0
   foreach cell $::cells {
+    if {!$spares && [string match spare_* [$cell getName]]} {
+      continue
+    }
     set box [$cell getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -196,6 +199,21 @@ proc cell_area {x0 y0 x1 y1 {all 0}} {
     }
   }
   return [expr {$area / $::dbu / $::dbu}]
+}
+# Spare cells go into the fill of a routed layout, so they are held to a ceiling of their own
+set spare_count [llength [lsearch -all -glob [lmap cell $cells {$cell getName}] spare_*]]
+set spare_ceiling 0.71
+proc judge_spares {region cells rows} {
+  if {!$::spare_count} {
+    return
+  }
+  set utilization [expr {$cells / $rows}]
+  set text [format "%s %.1f%% with %d spare cells (%.0f um2 of cells over %.0f um2 of rows)" $region [expr {100 * $utilization}] $::spare_count $cells $rows]
+  if {$utilization <= $::spare_ceiling} {
+    result PASS spares [format "%s, ceiling %.0f%%" $text [expr {100 * $::spare_ceiling}]]
+  } else {
+    result FAIL spares [format "%s, over the ceiling of %.0f%%" $text [expr {100 * $::spare_ceiling}]]
+  }
 }
 proc judge_utilization {region cells rows} {
   set utilization [expr {$cells / $rows}]
@@ -282,10 +300,12 @@ if {$design ne "scu_lane"} {
       set outside_cells [expr {[cell_area 0 0 0 0 1] - [cell_area $centre_x0 $band_y0 $centre_x1 $band_y1]}]
       puts [format "check: cell area outside the top centre (corridor, north strip, channels) %.0f um2" $outside_cells]
       judge_utilization "top centre" [cell_area $centre_x0 $band_y0 $centre_x1 $band_y1] [row_area $centre_x0 $band_y0 $centre_x1 $band_y1]
+      judge_spares "top centre" [cell_area $centre_x0 $band_y0 $centre_x1 $band_y1 0 1] [row_area $centre_x0 $band_y0 $centre_x1 $band_y1]
     }
   }
 } else {
   judge_utilization "lane" [cell_area 0 0 0 0 1] [row_area [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  judge_spares "lane" [cell_area 0 0 0 0 1 1] [row_area [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 }
 
 # Check pin sides
