@@ -499,10 +499,10 @@ kind. A wire between them is up to 1.4 times as long.
 =====  ======  ========  ======================================================
 Level  Groups  Distance  Group centres before legalization, in um
 =====  ======  ========  ======================================================
-lane   15      150 um    datapath band: a grid of 5 by 2 at x = 95, 275, 455,
+lane   15      160 um    datapath band: a grid of 5 by 2 at x = 95, 275, 455,
                          635 and 815, y = 60 and 240; the register block at
                          (430, 150); the pin channel between the SRAMs at x =
-                         150, 390 and 630, y = 455; the side region at (880,
+                         130, 390 and 630, y = 455; the side region at (880,
                          440)
 top    26      200 um    corridor: 12 at y = 34, every 360 um from x = 180;
                          centre logic block: 6 at x = 1950, 2155 and 2360, y =
@@ -513,8 +513,12 @@ top    26      200 um    corridor: 12 at y = 34, every 360 um from x = 180;
 =====  ======  ========  ======================================================
 
 In the lane's band the grid's pitch of 180 um leaves at most 90 um to a group
-line in each direction, and the channel's three groups leave at most 120 um
-along it. At the top, the corridor's rows are only four, under the lanes, so
+line in each direction, and the channel's three groups leave at most 130 um
+along it. The lane's figure is set by its south-west corner, where the rows
+are full: the nearest free site for a flip-flop whose pins can be reached is
+about 159 um from the port buffer in the corner, and a group set down nearer
+the corner found no such site within 100 um. Every other kind is within
+150 um. At the top, the corridor's rows are only four, under the lanes, so
 its groups are a single line, and a cell halfway between two of them is
 about 180 um from both. The north strip's rows at each lane's north pins are
 full over 80 to 120 um and take no group, and its port buffers are at most
@@ -564,9 +568,9 @@ this order:
 #. In a session of its own, started from the DEF, every released net is
    turned into fixed special wiring, and the tie nets are routed on Metal1 to
    Metal3 (``flow/spares_route.tcl``). The stage stops on any router marker.
-#. The tie nets' wiring is copied into the placed DEF
-   (``flow/spares_splice.py``), which is read back, checked for antennas and
-   written as ``spares.odb`` (``flow/spares_import.tcl``).
+#. The tie nets' wiring is copied from that session's DEF into the placed
+   database, which is checked for antennas and written as ``spares.odb``
+   (``flow/spares_import.tcl``).
 
 The released nets are never rerouted, so every released shape stays where it
 was, and Via3 and every layer above stay as released. Via2 and Metal3 gain

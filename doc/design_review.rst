@@ -11,7 +11,10 @@ same architecture is entered as R-16 to R-20, and the review of the revised
 floorplan, with the SRAMs along each lane's north edge, as FR-1 to FR-4. The
 fail mask of release 1.1, a functional ECO on the released layouts, was
 reviewed the same way before any ECO script was written, and its cases are
-entered under Fail mask ECO as EC-1 to EC-10.
+entered under Fail mask ECO as EC-1 to EC-10. The spare cell plan of release
+1.2 was worked through on the routed layouts of release 1.1 before the spare
+stage was written, and its cases are entered under Spare cells as SP-1 to
+SP-9.
 
 The last column names the test or run that covers each finding, with its
 result. The results are those of release 1.0.1, whose layouts are the lane of
@@ -454,3 +457,128 @@ hold are listed with the test that keeps them so.
        buffers.
      - Lane setup is +0.016 ns at slow in sign-off, still on the capture SRAM
        path (run 028).
+
+Spare cells
+-----------
+
+The cases were worked on the routed databases of release 1.1, with the plan's
+group centres and a model of their legalization into the fill, and the
+figures below come from those databases unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SP-1
+     - A fix that needs a new flip-flop at the lane's output registers. Of the
+       40 ``capture_data`` and ``capture_fail`` registers, 37 sit in the
+       band's north-east (x 579 to 889, y 172 to 304) and 3 in the side
+       region. The group at (815, 240) has a clock leaf with 7 loads 23 um
+       from its flip-flop, and the one at (880, 440) a leaf with 2 loads
+       9 um away, so this fix can be metal-only. But reset and scan enable are
+       buffered trees with about half their nets full, only 10 of the lane's
+       163 free-running leaves have room, the nearest is over 100 um away for
+       8 of the 15 groups, and a group had no delay cell for hold.
+     - serious
+     - The plan says which net each pin of a spare flip-flop joins (the
+       nearest with fewer than 8 loads), that a full leaf may be split with
+       the group's buffer, and each group gets a delay cell
+       (``sg13g2_dlygate4sd3_1``).
+     - The spare check holds every group to the plan's 18 cells, the delay
+       cell included (run 030). No planted fix was run.
+   * - SP-2
+     - A fix in the top's APB bridge: the plan named only the free-running
+       clock and the core reset, but an APB-side flip-flop needs the switched
+       APB clock (``pclk`` in func, the top branch in the test modes), the
+       synchronized ``presetn``, a top chain, and a crossing entry for a new
+       signal from the core side. The two groups at the APB pins are 345 to
+       417 um from an APB clock leaf with room.
+     - serious
+     - The plan gives the APB side's clock, reset and chain, and asks for a
+       ``[[crossing]]`` entry for any new crossing. Bridge fixes take the
+       centre's groups, whose flip-flop at (1950, 290) is 85 um from a leaf of
+       the switched APB clock with room. The APB pin groups serve the port
+       buffers there.
+     - Not covered by a run: no planted fix was run. The plan was read against
+       the clocks of the bridge's flip-flops.
+   * - SP-3
+     - A spare output left open, and an open input. The released layouts
+       already have 36 (lane) and 32 (top) cells with an open output, and
+       passed sign-off. An open input has no net, so LVS, antenna and the
+       structure checks see nothing, while the gate would float in silicon.
+       A tied spare flip-flop is unclocked in timing and a register that the
+       synthesized netlist lacks.
+     - moderate
+     - Outputs stay open. The spare check fails on any input that is not on
+       a tie cell of its group. Sign-off of the spare layouts shows whether
+       the unclocked flip-flops and extra registers pass.
+     - The spare check (run 030) and its selftest; sign-off of
+       ``lane_spares`` and ``scu_spares`` (run 030).
+   * - SP-4
+     - A spare that switches or loads a clock would move the shift-mode drop
+       or the branch windows. Tied, none can, and the open outputs lower the
+       shift power's annotated pins from 98.1% to at least 95.9%, over the
+       95% bar. In use, a chain flip-flop on ``clk_regs``, ahead of the top's
+       branch gates, would be clocked at every edge in shift and break the
+       stagger.
+     - serious
+     - The plan puts a chain flip-flop on a leaf of its own branch, and only a
+       register outside the chains on ``clk_regs`` or ``pclk_regs``.
+     - The branch windows, shift drop and scan shift checks on the spare
+       layouts (run 030). A fix that uses a spare is not covered.
+   * - SP-5
+     - The lane is placed four times: a lane fix is four identical edits and
+       uses the same spare in every lane, the top needs the lane's new stream
+       and views and a sign-off run, and a chain flip-flop lengthens the unit
+       chains. The top's spare check sees only the top's own groups.
+     - minor
+     - The plan says so.
+     - The top's sign-off on the spare lane's views and stream (run 030).
+   * - SP-6
+     - The register block's group had 13.3 um of fill near its centre and
+       spread 58 um; the corridor centres at y = 45 lay between rows (the
+       corridor's rows are at y 26.46 to 41.58); the floorplan check failed
+       any lane above 70%.
+     - moderate
+     - The corridor centres are at y = 34. The stage reports each group's
+       spread and stops at 100 um. The floorplan check holds the placed cells
+       to 70% and the spare layout to 71%.
+     - The spare stage's log and the floorplan check on the spare layouts,
+       and ``make floorplan-spares-selftest`` (run 030).
+   * - SP-7
+     - The plan's distance did not hold in the lane: cells in the pin
+       channel around x = 515 were 184 um from the channel groups at x = 330
+       and 700.
+     - serious
+     - The channel groups are at x = 130, 390 and 630. Legalized, the lane's
+       worst kind is the flip-flop in the south-west corner, so the lane's
+       figure is 160 um. The top's worst place is the corridor, halfway
+       between groups, not the north strip.
+     - The spare check's distance item on the legalized places (run 030).
+   * - SP-8
+     - Tie nets on Metal1 and Metal2 alone: released Metal2 takes 22% of the
+       tracks over the spares' sites, up to 53%, and 17 of 255 lane spares
+       had at most one free track over their pins. Fill is written into the
+       stream on every layer, which ``[frozen]`` does not see, and it moves
+       with the near-critical nets.
+     - serious
+     - Spares are set where their pins have free Metal2 tracks. The tie nets
+       route on Metal1 to Metal3, since Metal1 and Metal2 alone left 160
+       markers after 19 rounds, and the stage stops on any marker, with the
+       spares beside a marker moved in the next round. Via3 and every layer
+       above are held in ``[frozen]``, the fill takes release 1.1's
+       near-critical nets, and a layer comparison of the filled streams
+       from Via3 up must be empty.
+     - Sign-off's ``frozen`` check and the layer comparison (run 030).
+   * - SP-9
+     - The plan said 13 spares a group where its table gave 12, and said that
+       the synthesized netlists use ``sdfrbpq_1``, where they use
+       ``dfrbpq_1``, which the scan stage swaps.
+     - minor
+     - Corrected, with the delay cell of SP-1 making 13.
+     - Not covered by a test.

@@ -3,8 +3,8 @@
 SPARES := build/spares
 LANE_SPARES_SIGNOFF := build/signoff/lane_spares
 SCU_SPARES_SIGNOFF := build/signoff/scu_spares
-SPARE_STAGE := flow/spares.tcl flow/spares_route.tcl flow/spares_splice.py flow/spares_import.tcl
-LANE_SPARE_DISTANCE := 150
+SPARE_STAGE := flow/spares.tcl flow/spares_route.tcl flow/spares_import.tcl
+LANE_SPARE_DISTANCE := 160
 SCU_SPARE_DISTANCE := 200
 SPARE_CHECK := $(CHECK_OPENROAD) scripts/spare_check.tcl
 XOR_LAYERS := 49 50 66 67 125 126 133 134
@@ -20,11 +20,14 @@ ifeq ($(LANE),$(SPARES)/lane)
 
 # The spare stage of each level, on the final database of release 1.1
 # Usage: $(call spare_stage,ENVIRONMENT,LEVEL_DIR)
+# A round whose tie wiring leaves a router marker keeps the sites of the spares beside it free in the next.
 define spare_stage
-	@$(1) RELEASE_DIR=$(ECO)/$(notdir $(2)) $(RUN) spares $(2)/logs/spares_place.log $(BACKEND_OPENROAD) flow/spares.tcl
-	@$(1) $(RUN) spares $(2)/logs/spares_route.log $(BACKEND_OPENROAD) flow/spares_route.tcl
-	@$(RUN) spares $(2)/logs/spares_splice.log python3 flow/spares_splice.py --placed $(2)/spares_placed.def \
-	  --routed $(2)/spares_ties.def --out $(2)/spares_routed.def
+	@rm -f $(2)/spares_avoid.txt
+	@for round in 1 2 3; do \
+	  $(1) RELEASE_DIR=$(ECO)/$(notdir $(2)) $(RUN) spares $(2)/logs/spares_place_$$round.log $(BACKEND_OPENROAD) flow/spares.tcl || exit 1; \
+	  if $(1) $(RUN) spares $(2)/logs/spares_route_$$round.log $(BACKEND_OPENROAD) flow/spares_route.tcl; then break; fi; \
+	  if [ $$round -eq 3 ]; then echo "spares: markers remain after 3 rounds"; exit 1; fi; \
+	done
 	@$(1) $(RUN) spares $(2)/logs/spares_import.log $(BACKEND_OPENROAD) flow/spares_import.tcl
 endef
 

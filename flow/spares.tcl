@@ -18,7 +18,7 @@ set group_centres {
     95 60  275 60  455 60  635 60  815 60
     95 240  275 240  455 240  635 240  815 240
     430 150
-    150 455  390 455  630 455
+    130 455  390 455  630 455
     880 440
   }
   keatite_scu {
@@ -64,6 +64,16 @@ foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     lappend boxes [$blockage getBBox]
   }
+}
+# Sites where an earlier round's tie wiring met a marker stay free
+if {[file exists $out/spares_avoid.txt]} {
+  set stream [open $out/spares_avoid.txt]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name x0 y0 x1 y1
+    lappend boxes [odb::new_Rect $x0 $y0 $x1 $y1]
+    puts "spares: keeping the site of $name in an earlier round free"
+  }
+  close $stream
 }
 set taken {}
 foreach box $boxes {
@@ -209,6 +219,8 @@ proc fit_in_row {row master x level} {
 # Create each group's cells, largest first, each in the free sites nearest the group's centre
 set spares {}
 set group 0
+# Free sites with room on Metal2 are taken within 40 um before any other, and the search stops at 100 um
+set near [expr {40 * $dbu}]
 set reach [expr {100 * $dbu}]
 foreach {x_um y_um} [dict get $group_centres $design] {
   incr group
@@ -227,19 +239,21 @@ foreach {x_um y_um} [dict get $group_centres $design] {
   foreach cell [lsort -integer -decreasing -index 0 $cells] {
     lassign $cell width kind master index
     set best {}
-    for {set level 2} {$level >= 0 && ![llength $best]} {incr level -1} {
-      foreach row $rows {
-        set row_y [expr {([lindex $row 1] + [lindex $row 3]) / 2}]
-        if {abs($row_y - $y) > $reach} {
-          continue
-        }
-        set fit [fit_in_row $row [$db findMaster $master] $x $level]
-        if {![llength $fit]} {
-          continue
-        }
-        set distance [expr {hypot([lindex $fit 0], $row_y - $y)}]
-        if {$distance <= $reach && (![llength $best] || $distance < [lindex $best 0])} {
-          set best [list $distance $row [lindex $fit 1] $level]
+    foreach radius [list $near $reach] {
+      for {set level 2} {$level >= 0 && ![llength $best]} {incr level -1} {
+        foreach row $rows {
+          set row_y [expr {([lindex $row 1] + [lindex $row 3]) / 2}]
+          if {abs($row_y - $y) > $radius} {
+            continue
+          }
+          set fit [fit_in_row $row [$db findMaster $master] $x $level]
+          if {![llength $fit]} {
+            continue
+          }
+          set distance [expr {hypot([lindex $fit 0], $row_y - $y)}]
+          if {$distance <= $radius && (![llength $best] || $distance < [lindex $best 0])} {
+            set best [list $distance $row [lindex $fit 1] $level]
+          }
         }
       }
     }

@@ -56,16 +56,31 @@ puts "spares: $held released nets held as $shapes special shapes, $ties tie nets
 # already takes up to half the tracks over the spares. Via3 and every layer above stay as released.
 set_routing_layers -signal Metal1-Metal3
 global_route -congestion_report_file $out/reports/congestion_spares.rpt -verbose
-detailed_route -output_drc $out/reports/spares_drc.rpt -verbose 1
-set markers 0
+detailed_route -output_drc $out/reports/spares_drc.rpt -droute_end_iter 30 -verbose 1
+set boxes {}
 if {[file exists $out/reports/spares_drc.rpt]} {
   set report [open $out/reports/spares_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  set boxes [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
   close $report
 }
-puts "spares: $markers router markers"
-if {$markers} {
-  error "spares: the tie nets leave $markers router markers, see $out/reports/spares_drc.rpt"
+puts "spares: [expr {[llength $boxes] / 5}] router markers"
+
+# Note the spares beside each marker, so that the next placement round keeps their sites free
+if {[llength $boxes]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set avoid [open $out/spares_avoid.txt a]
+  foreach {match x0 y0 x1 y1} $boxes {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[string match spare_* [$inst getName]] && [$box xMin] <= ($x1 + 1) * $dbu && [$box xMax] >= ($x0 - 1) * $dbu
+          && [$box yMin] <= ($y1 + 1) * $dbu && [$box yMax] >= ($y0 - 1) * $dbu} {
+        puts $avoid "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        puts "spares: [$inst getName] is beside a marker at ($x0, $y0)"
+      }
+    }
+  }
+  close $avoid
+  error "spares: the tie nets leave [expr {[llength $boxes] / 5}] router markers, see $out/reports/spares_drc.rpt"
 }
 
 write_def $out/spares_ties.def
