@@ -219,7 +219,7 @@ proc fit_in_row {row master x level} {
 # Create each group's cells, largest first, each in the free sites nearest the group's centre
 set spares {}
 set group 0
-# Free sites with room on Metal2 are taken within 40 um before any other, and the search stops at 100 um
+# Sites where every pin has a free Metal2 track come first, within 40 um and then 100 um, then sites with fewer
 set near [expr {40 * $dbu}]
 set reach [expr {100 * $dbu}]
 foreach {x_um y_um} [dict get $group_centres $design] {
@@ -239,21 +239,22 @@ foreach {x_um y_um} [dict get $group_centres $design] {
   foreach cell [lsort -integer -decreasing -index 0 $cells] {
     lassign $cell width kind master index
     set best {}
-    foreach radius [list $near $reach] {
-      for {set level 2} {$level >= 0 && ![llength $best]} {incr level -1} {
-        foreach row $rows {
-          set row_y [expr {([lindex $row 1] + [lindex $row 3]) / 2}]
-          if {abs($row_y - $y) > $radius} {
-            continue
-          }
-          set fit [fit_in_row $row [$db findMaster $master] $x $level]
-          if {![llength $fit]} {
-            continue
-          }
-          set distance [expr {hypot([lindex $fit 0], $row_y - $y)}]
-          if {$distance <= $radius && (![llength $best] || $distance < [lindex $best 0])} {
-            set best [list $distance $row [lindex $fit 1] $level]
-          }
+    foreach {level radius} [list 2 $near 2 $reach 1 $near 1 $reach 0 $near 0 $reach] {
+      if {[llength $best]} {
+        break
+      }
+      foreach row $rows {
+        set row_y [expr {([lindex $row 1] + [lindex $row 3]) / 2}]
+        if {abs($row_y - $y) > $radius} {
+          continue
+        }
+        set fit [fit_in_row $row [$db findMaster $master] $x $level]
+        if {![llength $fit]} {
+          continue
+        }
+        set distance [expr {hypot([lindex $fit 0], $row_y - $y)}]
+        if {$distance <= $radius && (![llength $best] || $distance < [lindex $best 0])} {
+          set best [list $distance $row [lindex $fit 1] $level]
         }
       }
     }

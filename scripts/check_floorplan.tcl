@@ -498,9 +498,14 @@ proc scan_source {net} {
 set scan_flops 0
 set stitched 0
 set heads 0
+set spare_flops 0
 foreach cell $cells {
   set scan_input [$cell findITerm SCD]
   if {$scan_input eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$cell getName]]} {
+    incr spare_flops
     continue
   }
   incr scan_flops
@@ -520,7 +525,7 @@ if {$scan_flops == 0} {
 } elseif {$heads != $chains_per_level} {
   result FAIL chains "$heads chains, not $chains_per_level ($stitched of $scan_flops scan flops stitched)"
 } else {
-  result PASS chains "$heads chains, $stitched of $scan_flops scan flops stitched"
+  result PASS chains "$heads chains, $stitched of $scan_flops scan flops stitched[expr {$spare_flops ? ", $spare_flops spare flops in none" : ""}]"
 }
 
 # Sum up
