@@ -505,8 +505,9 @@ lane   15      160 um    datapath band: a grid of 5 by 2 at x = 95, 275, 455,
                          130, 390 and 630, y = 455; the side region at (880,
                          440)
 top    26      200 um    corridor: 12 at y = 34, every 360 um from x = 180;
-                         centre logic block: 6 at x = 1950, 2155 and 2360, y =
-                         150 and 290; loop trace band: 2 at x = 2030 and 2290,
+                         centre logic block: 6 at (1950, 150), (2155, 100),
+                         (2360, 150) and x = 1950, 2155 and 2360, y = 290;
+                         loop trace band: 2 at x = 2030 and 2290,
                          y = 495; north strip: 2 at the APB pins (x = 1905 and
                          2410) and one just west of each lane's north pins (x
                          = 760, 1720, 3240 and 4160), y = 667
