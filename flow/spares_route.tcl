@@ -48,6 +48,38 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
+# The path iterator leaves out the router's patches, so take them from the DEF
+set stream [open $out/spares_placed.def]
+set text [read $stream]
+close $stream
+set section [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+set patches 0
+foreach entry [split $section ";"] {
+  if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [string match spare_* $name] || [string first RECT $entry] < 0} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL" || ![$net isSpecial]} {
+    error "spares: net $name of the DEF is not held"
+  }
+  set special_wire [lindex [$net getSWires] 0]
+  foreach {match layer x y x0 y0 x1 y1} [regexp -all -inline \
+      {(\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry] {
+    if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+      error "spares: unparsed patch of $name on $layer"
+    }
+    odb::dbSBox_create $special_wire [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+      [expr {$x + $x1}] [expr {$y + $y1}] NONE
+    incr patches
+  }
+}
+puts "spares: $patches patches of the released nets held as well"
+if {$patches != [regexp -all {RECT} $section]} {
+  error "spares: $patches of [regexp -all {RECT} $section] patches held"
+}
 set ties [llength [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] spare_*]]
 puts "spares: $held released nets held as $shapes special shapes, $ties tie nets to route"
 
