@@ -55,7 +55,7 @@ spare-check:
 
 # Show that the spare check fails on each bad lane input
 LANE_SPARE_ENV = LEVEL_DIR=$(LANE) SPARE_DISTANCE=$(LANE_SPARE_DISTANCE)
-SPARE_CASES := input_on_logic:ties output_load:loads moved:placement dont_touch_cleared:placement \
+SPARE_CASES := input_on_logic:ties input_open:ties output_load:loads moved:placement dont_touch_cleared:placement \
   clock_pin:clocks missing_instance:placement unparsed_row:inventory unlisted:listing in_chain:chains \
   distance_short:distance empty_inventory:inventory
 spare-check-selftest:
