@@ -29,6 +29,21 @@ lane_eco,setup_slack_ns,0.016218
 lane_eco,synth_cells,7094
 lane_eco,timed_endpoints,15108
 lane_eco,wire_length_um,629081
+lane_spares,bench_capture_gbps,17.067
+lane_spares,bench_phase_latency_cycles,7
+lane_spares,cell_area_um2,207500
+lane_spares,core_area_um2,534363
+lane_spares,die_area_um2,546933
+lane_spares,excepted_endpoints,6452
+lane_spares,exceptions,4
+lane_spares,hold_slack_ns,0.049526
+lane_spares,max_delays_ns,7.5
+lane_spares,period_ns,7.5
+lane_spares,power_mw,36.6464
+lane_spares,setup_slack_ns,0.016212
+lane_spares,synth_cells,7094
+lane_spares,timed_endpoints,15108
+lane_spares,wire_length_um,631969
 scu,bench_capture_gbps,17.067
 scu,bench_phase_latency_cycles,7
 scu,cell_area_um2,134823
