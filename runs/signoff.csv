@@ -74,3 +74,18 @@ scu_eco,setup_slack_ns,0.090743
 scu_eco,synth_cells,4678
 scu_eco,timed_endpoints,10977
 scu_eco,wire_length_um,723960
+scu_spares,bench_capture_gbps,17.067
+scu_spares,bench_phase_latency_cycles,7
+scu_spares,cell_area_um2,140912
+scu_spares,core_area_um2,2.89569e+06
+scu_spares,die_area_um2,2.93476e+06
+scu_spares,excepted_endpoints,3710
+scu_spares,exceptions,12
+scu_spares,hold_slack_ns,0.05345
+scu_spares,max_delays_ns,7.5
+scu_spares,period_ns,7.5
+scu_spares,power_mw,157.685
+scu_spares,setup_slack_ns,0.087325
+scu_spares,synth_cells,4678
+scu_spares,timed_endpoints,10977
+scu_spares,wire_length_um,727816
