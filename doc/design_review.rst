@@ -517,8 +517,9 @@ figures below come from those databases unless a run is named.
      - Outputs stay open. The spare check fails on any input that is not on
        a tie cell of its group. Sign-off of the spare layouts shows whether
        the unclocked flip-flops and extra registers pass.
-     - The spare check (run 030) and its selftest; sign-off of
-       ``lane_spares`` and ``scu_spares`` (run 030).
+     - The spare check (run 030), and its selftest with an input left open
+       (``tests/cases/spares_input_open.tcl``); sign-off of ``lane_spares``
+       and ``scu_spares`` (run 030).
    * - SP-4
      - A spare that switches or loads a clock would move the shift-mode drop
        or the branch windows. Tied, none can, and the open outputs lower the
@@ -569,8 +570,9 @@ figures below come from those databases unless a run is named.
      - serious
      - Spares are set where their pins have free Metal2 tracks. The tie nets
        route on Metal1 to Metal3, since Metal1 and Metal2 alone left 160
-       markers after 19 rounds, and the stage stops on any marker, with the
-       spares beside a marker moved in the next round. Via3 and every layer
+       markers after 19 rounds, with every released wire and router patch
+       held, and the stage stops on any marker, with the spares beside a
+       marker moved in the next round. Via3 and every layer
        above are held in ``[frozen]``, the fill takes release 1.1's
        near-critical nets, and a layer comparison of the filled streams
        from Via3 up must be empty.

@@ -11,6 +11,66 @@ macro, feed its supply grid from above and connect its ports as described
 here. What the ports and registers do is in the interface description
 (*Keatite-SCU interface*).
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels of release 1.1, so that a later
+fix can be made in the metal layers alone. The function, the ports, the
+outline, the pins, the power grid, the clock trees and the scan chains are
+those of release 1.1, and every released cell is where it was (run 030). The
+spares are tied, so they never switch and never take part in timing.
+
+=================================  ==================================================
+Item                               Release 1.2
+=================================  ==================================================
+Views of the lane                  ``build/spares/lane/views/``
+Views of the top                   ``build/spares/scu/views/``
+Unit chain definitions, IR, index  ``build/spares/views/``
+Spare inventory                    ``spares.csv`` in each level's views
+Spare groups                       15 in the lane (repeated in each lane), 26 at
+                                   the top
+Chains                             as in release 1.1
+=================================  ==================================================
+
+Each view has the name and format given under `Hand-off views`_, with
+``build/spares/LEVEL`` in place of ``build/LEVEL``. Every group holds two
+inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a
+``sg13g2_buf_8``, a delay cell, a scan flip-flop with reset, four
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` (the back-end guide, Spare cells).
+The inventory gives each cell's instance, master, group, kind and placed
+origin in um, written by the spare stage. The lane's instances are named
+inside the lane (for example ``u_lane2/spare_g04_mux2_0`` in the unit).
+
+The timing of release 1.2, from its hand-off timing summaries (run 030), in
+ns:
+
+=======  ======  ==========  =========  =========  ========
+Mode     Corner  Lane setup  Lane hold  Top setup  Top hold
+=======  ======  ==========  =========  =========  ========
+func     slow    +0.016      +0.174     +0.087     +0.290
+func     typ     +0.490      +0.109     +0.637     +0.156
+func     fast    +0.687      +0.050     +0.959     +0.085
+shift    slow    +0.016      +0.174     +0.087     +0.275
+shift    typ     +0.490      +0.109     +0.631     +0.136
+shift    fast    +0.687      +0.050     +0.954     +0.053
+capture  slow    +0.016      +0.174     +0.087     +0.275
+capture  typ     +0.490      +0.109     +0.631     +0.136
+capture  fast    +0.687      +0.050     +0.954     +0.053
+=======  ======  ==========  =========  =========  ========
+
+The top's figures move by up to 4 ps from release 1.1, because the tie
+wiring on Metal2 and Metal3 lies beside released nets. The filled streams of
+release 1.2, each equal to the file that its level's sign-off read
+(run 030)::
+
+    4382cbbd72b480d8628102c0eece78135de23d99ad040fe6651d130d6e5471f8  build/spares/lane/views/scu_lane.gds
+    2c2e261189341e183d816cfcae7af7465e48cb240d4fd221aa6fa4e43611c623  build/spares/scu/views/keatite_scu.gds
+
+From Via3 up, fill included, both streams are those of release 1.1 (the layer
+comparison of run 030). ``make signoff`` builds and signs off release 1.0.1,
+release 1.1 and then release 1.2, and ``make views`` writes the views of all
+three.
+
 Release 1.1
 -----------
 

@@ -383,3 +383,47 @@ area in um2.
      - 0
      - 134,921
      - 029-release-1.1
+   * - 030
+     - lane
+     - 475876b
+     - spare stage: tie nets on Metal1 and Metal2 alone do not converge (51 markers after 45 rounds, 160 after 19); on Metal1 to Metal3 clean in 10 rounds
+     - \-
+     - \-
+     - \-
+     - 0
+     - 160
+     - \-
+     - 030-spare-cells
+   * - 030
+     - lane
+     - f04bfff
+     - spare stage read back from DEF: the core area and block properties are lost; first sign-off fails routing (2 shorts, 5 spacing errors on unheld router patches)
+     - +0.016
+     - 0
+     - +0.050
+     - 0
+     - 7
+     - 207,500
+     - 030-spare-cells
+   * - 030
+     - lane
+     - 8e821f7
+     - spares with every patch held: SIGNOFF PASS (lane_spares, 30 checks), 270 cells added, 0 moved, Via3 up unchanged
+     - +0.016
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 207,500
+     - 030-spare-cells
+   * - 030
+     - top
+     - 8e821f7
+     - spares in two placement rounds: SIGNOFF PASS (scu_spares, 32 checks), 468 cells added, 0 moved, Via3 up unchanged
+     - +0.087
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 140,912
+     - 030-spare-cells
