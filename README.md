@@ -101,6 +101,13 @@ check passes on the ECO layouts, the review of the change is entered as EC-1
 to EC-10, and the fail mask is verified at the unit's ports and, by a
 lane-level bench, at the lane bus (see Release 1.1 below).
 
+Release 1.2 (spare cells in the layouts of release 1.1, runs 030 and 031):
+both spare configurations pass whole and at a release (`lane_spares` and
+`scu_spares`, SIGNOFF PASS), no released cell moved, Via3 and every layer
+above are unchanged at both levels, fill included, every own check and the
+spare check pass on the spare layouts, and the plan's review is entered as
+SP-1 to SP-9 (see Release 1.2 below).
+
 Open: nothing in `signoff/pending`.
 
 Margins that remain thin, each at its cause:
@@ -149,8 +156,26 @@ Known weaknesses, listed and left as they are:
 - The ECO's hold repair reads new nets without parasitics, which reads hold
   short. Sign-off, on extracted parasitics, gives the lane +0.050 ns at fast.
 - Sign-off's mutant draw of the patched lane catches 29 of 30. A draw with
-  another seed (2), run by hand, caught 25 of 30 (83.3%, under the 85% bar);
-  its survivors are in released slip, deskew, trace and reset logic.
+  seed 2 caught 25 of 30 before release 1.2; stronger runs now catch all 30,
+  one of them only in the lane bench, which does not count at a release.
+  Draws with seeds 4 and 5 at both levels all pass both bars; a reset mux
+  select stuck at 0 (seed 4) has no run or proof, and nine kinds of top
+  survivors of seeds 4 and 5 were not analysed (`doc/verification.rst`,
+  Release 1.2).
+- The spare tie nets use Metal1 to Metal3, so Via2 and Metal3 gained wiring;
+  Via3 and every layer above are held. The lane's distance figure is 160 um,
+  set by its south-west corner, where the nearest reachable site for a
+  flip-flop is 158.7 um from the corner's port buffer; every other kind is
+  within 150 um.
+- No fix that uses a spare has been made. How a spare flip-flop joins a clock
+  leaf, a reset and a chain, on the core and the APB side, rests on the
+  review (SP-1, SP-2, SP-4), not on a run.
+- The hold buffer check counts each group's spare delay cell as a hold cell
+  (lane 3.33%, top 2.84%), and the floorplan check's spare line for the top
+  centre names all 468 spare cells while its area counts only the centre's.
+- The spare layouts take release 1.1's near-critical nets for their fill,
+  which is right while no released net changes; the layer comparison shows
+  the fill from Via3 up unchanged.
 - The RTL was changed after the freeze once, in the loop filter and the phase
   fanout, for the -5.011 ns setup path of run 012 (commit d9304ab, run 014).
 
@@ -186,7 +211,10 @@ both GDS files, held to the files that sign-off read, to `build/views/gds.sha256
 (`make gds-checksums`).
 It then applies the fail mask ECO to both released layouts and signs off
 `signoff/lane_eco.toml` and `signoff/scu_eco.toml` whole, with every own check
-on the ECO layouts (`make eco-signoff`). It needs no variable set by hand. At 6 threads it took 2 h 2 min in a clean
+on the ECO layouts (`make eco-signoff`), and last puts the spare cells into
+the ECO layouts and signs off `signoff/lane_spares.toml` and
+`signoff/scu_spares.toml` whole, with every own check, the spare check and
+the layer comparison on the spare layouts (`make spares-signoff`). It needs no variable set by hand. At 6 threads it took 2 h 2 min in a clean
 clone (7,299 s and 7,296 s, two such runs side by side, run 029), of which
 release 1.0.1 alone took 58 minutes in run 027. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
@@ -208,6 +236,68 @@ report, a review or a failing test, written in its commit message. One such
 change followed: the loop filter registers its scaled terms in stage 3 and each
 launch copy steps its own integer phase (commits d9304ab and ff1dedd), for the
 -5.011 ns setup path of run 012, with the latency kept at 7 cycles.
+
+## Release 1.2
+
+Release 1.2 adds spare cells to both levels of release 1.1, so that a later
+fix can be made in the metal layers alone. A scripted stage per level
+(`flow/spares.tcl`, `flow/spares_route.tcl`, `flow/spares_import.tcl`) puts
+groups of tied spares into the free sites of the routed databases of release
+1.1, with every released cell and wire held, and the release's extraction,
+GDS, fill and view stages follow. `rtl/` is unchanged and `make` still
+rebuilds releases 1.0.1 and 1.1 as they were. The plan, its reasons and the
+way a later fix connects a spare are in `doc/backend.rst` (Spare cells), and
+its review in `doc/design_review.rst` (SP-1 to SP-9).
+
+| Plan figure | Lane | Top |
+|---|---|---|
+| Groups | 15 (60 in the unit, one set in each lane) | 26 |
+| Cells a group | 13 spares (2 INV, 2 NAND2, 2 NOR2, AOI21, OAI21, MUX2, XOR2, BUF8, delay cell, scan flip-flop with reset) and 5 tie cells | the same |
+| Cells in all | 270 (195 spares, 75 tie cells) | 468 (338 spares, 130 tie cells) |
+| Area | 3,456 um2 | 5,990 um2 |
+| Utilization | 69.5% placed, 70.7% with the spares (ceiling 70% and 71%) | top centre 56.1% placed, 57.0% with the spares |
+| Largest distance from a cell to a spare of each kind | 158.7 um (flip-flop, south-west corner; limit 160 um) | 190.7 um (tie cell, corridor; limit 200 um) |
+
+| Figure (sign-off `frozen`, run 030) | Lane | Top |
+|---|---|---|
+| Cells added | 270 (goal at most 270) | 468 (goal at most 468) |
+| Cells removed, resized, moved | 0, 0, 0 (goals 0) | 0, 0, 0 (goals 0) |
+| Nets rerouted | 75, the tie nets alone | 130, the tie nets alone |
+| Frozen | pins, pin order, outline, placement, clock tree, Via3 to TopMetal2 | pins, outline, placement, clock tree, Via3 to TopMetal2 |
+
+Every released wire is held while the tie nets are routed, so no released
+shape moves, and Via3 and every layer above are unchanged, in the database
+and, fill included, in the filled streams (the layer comparison). The stage
+could not hold Via2 and Metal3: with Metal1 and Metal2 alone the router
+still left 160 markers after 19 rounds, because released Metal2 takes 22 to
+53% of the tracks over the spares' sites, while Metal1 to Metal3 routed
+clean in 10 (run 030).
+
+| Check on the spare layouts | Result | Run |
+|---|---|---|
+| Sign-off | `lane_spares` SIGNOFF PASS (30 checks), `scu_spares` SIGNOFF PASS (32 checks), the top on the spare lane's views and stream | run 030 |
+| Lane setup and hold, with OCV | +0.016 ns, +0.050 ns at fast, as in release 1.1 | sign-off, run 030 |
+| Top setup and hold | +0.087 ns, test-mode hold +0.053 ns at fast (release 1.1: +0.091 and +0.054 ns) | sign-off, run 030 |
+| Spare check | passes at both levels: every spare placed where listed, `dont_touch`, inputs on its group's tie cells, outputs open, in no chain and on no clock net; lane 158.7 um, top 190.7 um | own check, run 030 |
+| Layer comparison with release 1.1 | Via3 to TopMetal2 the same, fill included (14 layers and datatypes in the lane, 18 at the top) | own check, run 030 |
+| Flat setup and hold | +0.016 ns at slow, +0.049 ns at fast | own check, run 030 |
+| Branch windows | closest edges 6.720 ns apart at slow, 7.109 ns at fast | own check, run 030 |
+| Clock slew | worst 0.339 ns | own check, run 030 |
+| Hold buffers | lane 3.33%, top 2.84%; the check counts each group's spare delay cell | own check, run 030 |
+| Scan shift | all 8 unit chains, as in release 1.1 | own check, run 030 |
+| Shift-mode drop at 1.25 times | 0.232% | own check, run 030 |
+| Timing with the fill extracted | no endpoint fails; top setup +0.087 to +0.076 ns (an upper estimate) | own check, run 030 |
+| Final floorplan | passes; lane 69.5% placed (ceiling 70%) and 70.7% with the spares (ceiling 71%); top centre 56.1% and 57.0% | own check, run 030 |
+| Four-state | passes, 222 cycles with every control output known | own check, run 030 |
+| Static drop, functional workload | lane 0.167%, top 0.688% | sign-off, run 030 |
+
+The filled streams of release 1.2, each equal to the file that its sign-off
+read (run 030):
+
+    4382cbbd72b480d8628102c0eece78135de23d99ad040fe6651d130d6e5471f8  build/spares/lane/views/scu_lane.gds
+    2c2e261189341e183d816cfcae7af7465e48cb240d4fd221aa6fa4e43611c623  build/spares/scu/views/keatite_scu.gds
+
+RELEASE_ROWS
 
 ## Release 1.1
 
