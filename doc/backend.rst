@@ -517,21 +517,24 @@ In the lane's band the grid's pitch of 180 um leaves at most 90 um to a group
 line in each direction, and the channel's three groups leave at most 130 um
 along it. The lane's figure is set by its south-west corner, where the rows
 are full: the nearest free site for a flip-flop whose pins can be reached is
-about 159 um from the port buffer in the corner, and a group set down nearer
-the corner found no such site within 100 um. Every other kind is within
+158.7 um from the port buffer in the corner (run 030), and a group set down
+nearer the corner found no such site within 100 um. Every other kind is within
 150 um. At the top, the corridor's rows are only four, under the lanes, so
-its groups are a single line, and a cell halfway between two of them is
-about 180 um from both. The north strip's rows at each lane's north pins are
+its groups are a single line, and a cell halfway between two of them is up
+to 190.7 um from a spare of some kind (run 030). The north strip's rows at each lane's north pins are
 full over 80 to 120 um and take no group, and its port buffers are at most
 about 160 um from a group. The two groups at the APB pins serve the port
 buffers there; fixes in the APB bridge take the centre's groups, which are
 closer to it.
 
 Cells are set down largest first, each in the free sites nearest its group's
-centre in which at most a third of the Metal2 tracks over the cell are taken,
-so that its pins can be reached. A group therefore spreads over up to about
-60 um, more in the full side region, and the distance figure is read on the
-legalized places.
+centre in which at most a third of the Metal2 tracks over the cell are taken
+and every pin has a free track over it, so that its pins can be reached:
+first within 40 um, then within 100 um, and only then where fewer tracks are
+free. A cell that finds no free site within 100 um stops the stage. A group
+therefore spreads over up to about 70 um (60 um in the lane's register
+block, 99 um in its full side region), and the distance figure is read on
+the legalized places.
 
 Area
 ~~~~

@@ -427,3 +427,14 @@ area in um2.
      - 0
      - 140,912
      - 030-spare-cells
+   * - 031
+     - both
+     - 46ea016
+     - release 1.2: two clean-clone make signoff runs (PASS for releases 1.0.1, 1.1 and 1.2, identical layouts), --release of lane_spares and scu_spares (PASS)
+     - +0.087
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 140,912
+     - 031-release-1.2

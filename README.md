@@ -195,7 +195,7 @@ lane's ECO patch against the released synthesis and shows its proof failing on
 too few simulation vectors (`make eco-netlist-selftest`), and shows its own step
 count failing on a list with a failing step. It prints `ci: N passed, M failed,
 of K steps` and fails unless every listed step passed. It took about 18
-minutes in a clean clone of f775218 on 15 cores, beside two 6-thread builds
+minutes in a clean clone of 0a4d9c4 on 15 cores, beside two 6-thread builds
 (14 of 14 steps passed).
 
 `make signoff` builds both levels from a clean checkout to GDS (synthesis,
@@ -214,8 +214,8 @@ It then applies the fail mask ECO to both released layouts and signs off
 on the ECO layouts (`make eco-signoff`), and last puts the spare cells into
 the ECO layouts and signs off `signoff/lane_spares.toml` and
 `signoff/scu_spares.toml` whole, with every own check, the spare check and
-the layer comparison on the spare layouts (`make spares-signoff`). It needs no variable set by hand. At 6 threads it took 2 h 2 min in a clean
-clone (7,299 s and 7,296 s, two such runs side by side, run 029), of which
+the layer comparison on the spare layouts (`make spares-signoff`). It needs no variable set by hand. At 6 threads it took 2 h 25 min in a clean
+clone (8,718 s and 8,725 s, two such runs side by side, run 031), of which
 release 1.0.1 alone took 58 minutes in run 027. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
 the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
@@ -297,7 +297,20 @@ read (run 030):
     4382cbbd72b480d8628102c0eece78135de23d99ad040fe6651d130d6e5471f8  build/spares/lane/views/scu_lane.gds
     2c2e261189341e183d816cfcae7af7465e48cb240d4fd221aa6fa4e43611c623  build/spares/scu/views/keatite_scu.gds
 
-RELEASE_ROWS
+Release 1.2 is the commit tagged `release-1.2`, the one that completes this
+section. Its spare layouts come from the spare stage of commit 8e821f7,
+unchanged since, on the layouts of release 1.1.
+
+| Check | Result |
+|---|---|
+| `make signoff` in two clean clones, lock beside each, 6 threads | PASS: release 1.0.1 (lane 29 checks, top 32), release 1.1 (`lane_eco` 31, `scu_eco` 33), release 1.2 (`lane_spares` 31, `scu_spares` 33), and every own check for all three |
+| Releases 1.0.1 and 1.1 rebuilt by those clones | byte-identical filled GDS to runs 027 and 029 at both levels |
+| Spare layouts of the two clones and the working build | byte-identical `final.def`, filled GDS and inventories at both levels |
+| `signoff run signoff/lane_spares.toml --release` | SIGNOFF PASS, 31 checks |
+| `signoff run signoff/scu_spares.toml --release` | SIGNOFF PASS, 33 checks |
+
+Run 031 records these runs, with the commits that the clones moved through
+while they ran. The tools were those of release 1.0.1.
 
 ## Release 1.1
 
