@@ -162,7 +162,8 @@ All are on ``clk`` except ``ID``. "W1C" bits are cleared by writing 1.
 ========  ===================  ======  ==========  ============================================
 Address   Name                 Access  Reset       Fields
 ========  ===================  ======  ==========  ============================================
-0x0000    ``ID``               RO      0x4B530001  [31:16] 0x4B53, [15:1] 0, [0] core ready
+0x0000    ``ID``               RO      0x4B530101  [31:16] 0x4B53, [15:12] 0, [11:8]
+                                                   revision, [7:1] 0, [0] core ready
 0x0004    ``CTRL``             RW      0x00000001  [0] track, [1] freeze_slip,
                                                    [2] freeze_fail
 0x0008    ``LOOP_GAIN``        RW      0x00000014  [2:0] KP, [6:4] KI
@@ -171,7 +172,8 @@ Address   Name                 Access  Reset       Fields
 0x0014    ``SEARCH_QUIET``     RW      0x00000000  [15:0] largest count of a quiet bin
 0x0018    ``SEARCH_CTRL``      WO      \-          [0] start (write 1)
 0x001C    ``SEARCH_STATUS``    RO      0           [0] busy, [1] done, [2] failed,
-                                                   [7:4] centre, [12:8] loaded phase,
+                                                   [3] restarted, [7:4] centre,
+                                                   [12:8] loaded phase,
                                                    [20:16] run length
 0x0020    ``PHASE``            RW      0x00001080  [12:0] phase accumulator; a write
                                                    loads ``{wdata[4:0], 8'h80}``
@@ -189,9 +191,12 @@ Address   Name                 Access  Reset       Fields
 ========  ===================  ======  ==========  ============================================
 
 ``SEARCH_STATUS.done`` and ``failed`` are cleared by the next start. While
-``busy`` is 1 the other fields hold the previous result. ``PHASE`` and
-``INTEGRATOR`` read the live values. ``ID`` is answered on the APB side, even
-while the core is in reset.
+``busy`` is 1 the centre, loaded phase and run length hold the previous
+result. ``PHASE`` and ``INTEGRATOR`` read the live values. ``ID`` is answered
+on the APB side, even while the core is in reset.
+
+Release 1.2.1 added ``ID`` [11:8] and ``SEARCH_STATUS`` [3]. In earlier
+releases both read 0, so ``ID`` read 0x4B530001.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -212,7 +217,8 @@ Word      Name                   Access  Reset      Fields
 0x005     ``OFFSET_LIMIT``       W1C     0          [7:0] offset saturated, pin q in bit q
 0x006     ``TRACE_POINTER``      RO      0          [7:0] write pointer, [8] frozen
 0x007     ``FAIL_MASK``          RW      0          [7:0] mask of local pin q in bit q
-                                                    (release 1.1 on)
+                                                    (release 1.1 on); it masks slips
+                                                    too from release 1.2.1
 0x010     ``PIN_OFFSET[q]``      RW      W/2        [5:0] offset of local pin q at
                                                     0x010 + q; a write loads it
 0x400     ``CAPTURE_TRACE``      RO      \-         entry a: bits 31:0 at 0x400 + 2a,
@@ -280,3 +286,90 @@ Lane trace frozen                          the mask still applies and can still 
 
 The lane bus carries one request at a time, so a mask write never meets a
 ``FAIL_STATUS`` clear of the same lane in the same cycle.
+
+Slip mask
+~~~~~~~~~
+
+From release 1.2.1 the mask also leaves out the slips of a masked pin. While
+``FAIL_MASK`` bit q is 1, local pin q sets no ``SLIP_STATUS`` bit, writes no
+direction bit and raises no ``evt_slip``. Its slips therefore neither freeze
+the traces through ``CTRL.freeze_slip`` nor count the lane in
+``TRACE_STATUS`` [19:16]. Slip detection itself does not change: the run
+counters of a masked pin count and restart at each slip as before, and the
+other pins, ``capture_data``, the ``capture_fail`` bits of unmasked pins and
+the latency are unaffected. In release 1.2 and earlier a masked pin still
+declared slips.
+
+A slip is reported at the rising edge at which its ``SLIP_STATUS`` bit sets,
+and ``evt_slip`` is high in the cycle after that edge. With the mask write
+sampled at edge ``E`` and the register loaded at ``E+1``, as above, a slip
+reported at edge ``E+1`` is judged with the old mask and every slip from edge
+``E+2`` on with the new one. The slip mask thus acts at the same edge as the
+fail mask acts on ``capture_fail``, one cycle ahead of ``FAIL_STATUS``,
+because a slip needs no captured word between the mask and the status.
+
+=========================================  ========================================
+Case                                       Outcome
+=========================================  ========================================
+Mask write, and a slip of the same pin     the slip is reported: its
+at edge ``E+1``                            ``SLIP_STATUS`` and direction bits are
+                                           written and ``evt_slip`` follows
+Mask write, and a slip of the same pin     the slip is masked: no status bit, no
+at edge ``E+2``                            direction bit and no ``evt_slip``
+Write that clears a mask bit               slips of the pin are reported again
+                                           from edge ``E+2``; a slip at ``E+1`` is
+                                           still masked
+Slips of a masked and an unmasked pin at   only the unmasked pin's status and
+the same edge                              direction bits are written, and
+                                           ``evt_slip`` is raised
+Mask write while the pin's                 the status bit and the direction bit
+``SLIP_STATUS`` bit is set                 keep their values; only a W1C write
+                                           clears the status bit
+W1C clear of ``SLIP_STATUS`` on a masked   the clear wins, since a masked pin
+pin that slips in the same cycle           sets nothing
+Masked pin unmasked in the middle of a     the run goes on, and the pin reports
+run of a better shift                      when that run reaches ``SLIP_RUN``
+``CTRL.freeze_slip`` with every slipping   no trigger: ``TRACE_STATUS.triggered``
+pin masked                                 stays 0
+Mask written after a slip has triggered    the post-trigger count and the freeze
+the trace                                  go on, and ``TRACE_STATUS`` keeps its
+                                           lane bits
+``LANE_CTRL.slip`` at 0                    no pin declares a slip, masked or not
+=========================================  ========================================
+
+Search restart flag
+~~~~~~~~~~~~~~~~~~~
+
+``SEARCH_STATUS`` [3] tells whether the last start abandoned a running search.
+Every start (a write of ``SEARCH_CTRL`` with bit 0 set) writes it: 1 when a
+search was running, 0 when none was. The flag is written at the same ``clk``
+edge at which the start clears ``done`` and ``failed``, so a read of
+``SEARCH_STATUS`` issued after the start's ``pready`` returns it. It resets to
+0 with the core reset (``rst_n``), and ``presetn`` alone leaves it as it is.
+
+=========================================  ========================================
+Case                                       Outcome
+=========================================  ========================================
+Start while ``busy`` is 1                  the running search is abandoned, a new
+                                           one starts and the flag is 1
+Start while ``busy`` is 0                  a search starts and the flag is 0
+Start in the last cycle of a search,       the search reports no result:
+while ``busy`` is still 1                  ``done`` and ``failed`` stay 0, the
+                                           result fields keep their values and
+                                           the flag is 1. If that search found a
+                                           window, ``PHASE`` is still loaded with
+                                           its phase in that cycle, as in earlier
+                                           releases
+Write of ``SEARCH_CTRL`` with bit 0 at 0   not a start: the flag keeps its value
+Read while a search runs                   the flag of the start that began it;
+                                           it is not held like the result fields
+Core reset                                 the flag is 0, as are ``busy``,
+                                           ``done`` and ``failed``
+=========================================  ========================================
+
+Revision
+~~~~~~~~
+
+``ID`` [11:8] gives the revision of the design: 1 from release 1.2.1 on, 0
+before. ``ID`` reads 0x4B530101 with the core ready and 0x4B530100 while the
+core is in reset, since it is answered on the APB side.
