@@ -44,7 +44,7 @@ $(SCU)/spares.odb: $(SCU)/spares.stamp
 	$(call spare_stage,$(SCU_BACKEND_ENV),$(SCU))
 
 # Spare inventory, ties, chains, clocks and distance of each level
-.PHONY: spare-check spare-check-selftest spare-layers spare-layers-selftest
+.PHONY: spare-check spare-check-selftest spare-check-used spare-layers spare-layers-selftest
 spare-check:
 	@status=0; \
 	LEVEL_DIR=$(LANE) SPARE_DISTANCE=$(LANE_SPARE_DISTANCE) \
@@ -57,7 +57,7 @@ spare-check:
 LANE_SPARE_ENV = LEVEL_DIR=$(LANE) SPARE_DISTANCE=$(LANE_SPARE_DISTANCE)
 SPARE_CASES := input_on_logic:ties input_open:ties output_load:loads moved:placement dont_touch_cleared:placement \
   clock_pin:clocks missing_instance:placement unparsed_row:inventory unlisted:listing in_chain:chains \
-  distance_short:distance empty_inventory:inventory
+  distance_short:distance empty_inventory:inventory used_output_off:used used_input_tied:used used_no_load:used
 spare-check-selftest:
 	@for case in $(SPARE_CASES); do \
 	  name=$${case%%:*}; item=$${case#*:}; \
@@ -65,6 +65,10 @@ spare-check-selftest:
 	    env $(LANE_SPARE_ENV) CHECK_EDIT=tests/cases/spares_$$name.tcl $(SPARE_CHECK) || exit 1; \
 	done
 	@echo "spare-check-selftest: PASS"
+
+# Show that the spare check passes a flip-flop and a gate that a fix uses as planned
+spare-check-used:
+	@$(LANE_SPARE_ENV) CHECK_EDIT=tests/cases/spares_used.tcl $(RUN) spares $(CHECKS)/selftest/spares_used.log $(SPARE_CHECK)
 
 # Compare the filled streams with release 1.1's from Via3 up, fill included
 spare-layers:
@@ -75,11 +79,14 @@ spare-layers:
 	  -rd second=$(SCU)/views/keatite_scu.gds -rd top_name=keatite_scu -rd "layers=$(XOR_LAYERS)" || status=1; \
 	exit $$status
 
-# Show that the comparison fails between the lanes of releases 1.0.1 and 1.1, whose ECO rerouted nets on every layer
+# Show that the comparison fails between the lanes of releases 1.0.1 and 1.1, whose ECO rerouted nets on every layer, listed or held
 spare-layers-selftest:
 	scripts/expect_failure.sh $(CHECKS)/selftest/layers.log "differ" klayout -b -r scripts/layer_xor.py \
 	  -rd first=$(RELEASE_LANE)/views/scu_lane.gds -rd second=$(ECO)/lane/views/scu_lane.gds -rd top_name=scu_lane \
 	  -rd "layers=$(XOR_LAYERS)"
+	scripts/expect_failure.sh $(CHECKS)/selftest/layers_held.log "held" klayout -b -r scripts/layer_xor.py \
+	  -rd first=$(RELEASE_LANE)/views/scu_lane.gds -rd second=$(ECO)/lane/views/scu_lane.gds -rd top_name=scu_lane \
+	  -rd layers=all -rd "held=$(XOR_LAYERS)" -rd threads=$(CHECK_THREADS)
 
 # Show that the floorplan check holds the spare lane to the spare ceiling
 .PHONY: floorplan-spares-selftest
@@ -87,8 +94,14 @@ floorplan-spares-selftest:
 	scripts/expect_failure.sh $(CHECKS)/selftest/floorplan_spares.log "spares" \
 	  env $(LANE_ENV) CHECK_STAGE=final CHECK_EDIT=tests/cases/floorplan_spares_over.tcl $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
+# Show that the hold-buffer check counts the spare delay cells and buffers that a fix uses
+.PHONY: hold-buffers-spares-selftest
+hold-buffers-spares-selftest:
+	scripts/expect_failure.sh $(CHECKS)/selftest/hold_buffers_spares.log "used" \
+	  env CHECK_DB=$(LANE)/final.odb CHECK_EDIT=tests/cases/hold_buffers_spares_used.tcl $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+
 own-checks: spare-check spare-layers
-own-checks-selftest: spare-check-selftest spare-layers-selftest floorplan-spares-selftest
+own-checks-selftest: spare-check-selftest spare-check-used spare-layers-selftest floorplan-spares-selftest hold-buffers-spares-selftest
 
 else ifeq ($(LANE),$(RELEASE_LANE))
 

@@ -200,15 +200,32 @@ proc cell_area {x0 y0 x1 y1 {all 0} {spares 0}} {
   }
   return [expr {$area / $::dbu / $::dbu}]
 }
+# Count the spare cells whose centres lie in a region
+proc spare_count {x0 y0 x1 y1 {all 0}} {
+  set count 0
+  foreach cell $::cells {
+    if {![string match spare_* [$cell getName]]} {
+      continue
+    }
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$all || ($x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1)} {
+      incr count
+    }
+  }
+  return $count
+}
 # Spare cells go into the fill of a routed layout, so they are held to a ceiling of their own
-set spare_count [llength [lsearch -all -glob [lmap cell $cells {$cell getName}] spare_*]]
+# A region's figure and its count take the spares whose centres lie in it, as its cell area does.
+set spare_total [spare_count 0 0 0 0 1]
 set spare_ceiling 0.71
-proc judge_spares {region cells rows} {
-  if {!$::spare_count} {
+proc judge_spares {region cells rows spares} {
+  if {!$::spare_total} {
     return
   }
   set utilization [expr {$cells / $rows}]
-  set text [format "%s %.1f%% with %d spare cells (%.0f um2 of cells over %.0f um2 of rows)" $region [expr {100 * $utilization}] $::spare_count $cells $rows]
+  set text [format "%s %.1f%% with %d of the level's %d spare cells (%.0f um2 of cells over %.0f um2 of rows)" $region [expr {100 * $utilization}] $spares $::spare_total $cells $rows]
   if {$utilization <= $::spare_ceiling} {
     result PASS spares [format "%s, ceiling %.0f%%" $text [expr {100 * $::spare_ceiling}]]
   } else {
@@ -298,14 +315,16 @@ if {$design ne "scu_lane"} {
       judge_utilization "top centre" [cell_area 0 0 0 0 1] [row_area $centre_x0 $band_y0 $centre_x1 $band_y1]
     } else {
       set outside_cells [expr {[cell_area 0 0 0 0 1] - [cell_area $centre_x0 $band_y0 $centre_x1 $band_y1]}]
-      puts [format "check: cell area outside the top centre (corridor, north strip, channels) %.0f um2" $outside_cells]
+      set outside_spares [expr {$spare_total - [spare_count $centre_x0 $band_y0 $centre_x1 $band_y1]}]
+      puts [format "check: cell area outside the top centre (corridor, north strip, channels) %.0f um2 with %d spare cells" $outside_cells $outside_spares]
       judge_utilization "top centre" [cell_area $centre_x0 $band_y0 $centre_x1 $band_y1] [row_area $centre_x0 $band_y0 $centre_x1 $band_y1]
-      judge_spares "top centre" [cell_area $centre_x0 $band_y0 $centre_x1 $band_y1 0 1] [row_area $centre_x0 $band_y0 $centre_x1 $band_y1]
+      judge_spares "top centre" [cell_area $centre_x0 $band_y0 $centre_x1 $band_y1 0 1] [row_area $centre_x0 $band_y0 $centre_x1 $band_y1] \
+        [spare_count $centre_x0 $band_y0 $centre_x1 $band_y1]
     }
   }
 } else {
   judge_utilization "lane" [cell_area 0 0 0 0 1] [row_area [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  judge_spares "lane" [cell_area 0 0 0 0 1 1] [row_area [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  judge_spares "lane" [cell_area 0 0 0 0 1 1] [row_area [$die xMin] [$die yMin] [$die xMax] [$die yMax]] [spare_count 0 0 0 0 1]
 }
 
 # Check pin sides

@@ -96,7 +96,12 @@ if {![regexp {^# Spare inventory of (\S+), written by flow/spares.tcl$} [lindex 
 } elseif {$listed_design ne $design} {
   lappend bad "the inventory is of $listed_design, the database of $design"
 }
-if {[lindex $inventory_lines 1] ne "instance,master,group,kind,x_um,y_um"} {
+# An inventory without the drives column lists no used spare
+set header [lindex $inventory_lines 1]
+set width 6
+if {$header eq "instance,master,group,kind,x_um,y_um,drives"} {
+  set width 7
+} elseif {$header ne "instance,master,group,kind,x_um,y_um"} {
   lappend bad "line 2 is not the header"
 }
 set number 2
@@ -106,18 +111,20 @@ foreach line [lrange $inventory_lines 2 end] {
     continue
   }
   set fields [split $line ,]
-  lassign $fields name master group kind x y
-  if {[llength $fields] != 6 || ![regexp {^\S+$} $name] || ![regexp {^\S+$} $master] || ![regexp {^\S+$} $group]
-      || $kind ni $kinds || ![string is double -strict $x] || ![string is double -strict $y]} {
+  lassign $fields name master group kind x y drives
+  if {[llength $fields] != $width || ![regexp {^\S+$} $name] || ![regexp {^\S+$} $master] || ![regexp {^\S+$} $group]
+      || $kind ni $kinds || ![string is double -strict $x] || ![string is double -strict $y]
+      || ($drives ne "" && ![regexp {^\S+$} $drives])} {
     lappend bad "line $number unparsed: $line"
   } elseif {[dict exists $rows $name]} {
     lappend bad "line $number lists $name again"
   } else {
-    dict set rows $name [dict create master $master group $group kind $kind x $x y $y]
+    dict set rows $name [dict create master $master group $group kind $kind x $x y $y drives $drives]
   }
 }
 set spare_count 0
 set tie_count 0
+set used_count 0
 set groups {}
 dict for {name row} $rows {
   if {[dict get $row kind] in {tielo tiehi}} {
@@ -126,11 +133,15 @@ dict for {name row} $rows {
     incr spare_count
   }
   dict lappend groups [dict get $row group] $name
+  if {[dict get $row drives] ne ""} {
+    incr used_count
+    puts "spares: $name ([dict get $row kind]) listed as driving [dict get $row drives]"
+  }
 }
 if {[dict size $rows] == 0} {
   lappend bad "no spare listed"
 }
-judge inventory $bad "$spare_count spares and $tie_count tie cells in [dict size $groups] groups"
+judge inventory $bad "$spare_count spares and $tie_count tie cells in [dict size $groups] groups, $width columns, $used_count listed as used"
 if {[dict size $rows] == 0} {
   give_up "$design, nothing listed to check"
 }
@@ -148,6 +159,9 @@ proc is_spare {inst} {
 }
 proc group_of {inst} {
   return [dict get $::rows [$inst getName] group]
+}
+proc is_used {name} {
+  return [expr {[dict exists $::rows $name] && [dict get $::rows $name drives] ne ""}]
 }
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -205,17 +219,20 @@ dict for {name row} $rows {
   if {$x != round([dict get $row x] * $dbu) || $y != round([dict get $row y] * $dbu)} {
     lappend bad [format "%s is at (%.3f, %.3f), listed at (%s, %s)" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $row x] [dict get $row y]]
   }
-  if {![$inst isDoNotTouch]} {
+  if {![is_used $name] && ![$inst isDoNotTouch]} {
     lappend bad "$name is not dont_touch"
   }
 }
-judge placement $bad "[dict size $rows] cells in the database, of their masters, placed at their listed places, dont_touch"
+judge placement $bad "[dict size $rows] cells in the database, of their masters, placed at their listed places, the [expr {[dict size $rows] - $used_count}] unused ones dont_touch"
 
 # Check the ties
 set bad {}
 set inputs 0
 set tie_nets 0
 dict for {name inst} $cells {
+  if {[is_used $name]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       incr inputs
@@ -252,13 +269,66 @@ dict for {name inst} $cells {
     }
   }
 }
-judge ties $bad "$inputs inputs on tie cells of their own groups, $tie_nets tie nets dont_touch with at most $tie_max_loads loads"
+judge ties $bad "$inputs unused spare inputs on tie cells of their own groups, $tie_nets tie nets dont_touch with at most $tie_max_loads loads"
+
+# Check the used spares
+# A used spare is judged by its listed net and its inputs alone. The rules for unused spares below pass over it.
+set bad {}
+dict for {name inst} $cells {
+  if {![is_used $name]} {
+    continue
+  }
+  set listed [dict get $rows $name drives]
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $outputs] != 1} {
+    lappend bad "$name has [llength $outputs] outputs, not one"
+    continue
+  }
+  set output [lindex $outputs 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    lappend bad "[pin_name $output] is open, listed as driving $listed"
+  } elseif {[$net getName] ne $listed} {
+    lappend bad "[pin_name $output] drives [$net getName], listed as driving $listed"
+  } else {
+    set loads [llength [$net getBTerms]]
+    foreach other [$net getITerms] {
+      if {$other eq $output} {
+        continue
+      }
+      if {[$other isOutputSignal]} {
+        lappend bad "$listed of [pin_name $output] is driven by [pin_name $other] as well"
+      } elseif {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      lappend bad "$listed of [pin_name $output] has no load"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend bad "used [pin_name $iterm] is open"
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $tie_masters} {
+        lappend bad "used [pin_name $iterm] is still on tie net [$net getName] of [[$other getInst] getName]"
+      }
+    }
+  }
+}
+judge used $bad [expr {$used_count ? "$used_count used spares, each driving its listed net and a load, no input open or tied" : "no spare listed as used"}]
 
 # Check the open outputs
 set bad {}
 set outputs 0
 dict for {name inst} $cells {
-  if {[[$inst getMaster] getName] in $tie_masters} {
+  if {[[$inst getMaster] getName] in $tie_masters || [is_used $name]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -273,7 +343,7 @@ dict for {name inst} $cells {
     }
   }
 }
-judge loads $bad "$outputs spare outputs without a load"
+judge loads $bad "$outputs unused spare outputs without a load"
 
 # Look for spares in the chains
 set bad {}
@@ -306,17 +376,26 @@ foreach index [array names declared] {
 if {$chain_count == 0} {
   lappend bad "no chain in $chain_file"
 }
+set used_chained 0
 dict for {name row} $rows {
-  if {[dict exists $chained $name]} {
+  if {![dict exists $chained $name]} {
+    continue
+  }
+  if {[is_used $name]} {
+    incr used_chained
+  } else {
     lappend bad "$name is in [dict get $chained $name]"
   }
 }
-judge chains $bad "no spare among the [dict size $chained] flops and lockups of $chain_count chains"
+judge chains $bad "no unused spare among the [dict size $chained] flops and lockups of $chain_count chains, and $used_chained used spare flops in them"
 
 # Keep spares off the clocks
 # A net that the tree drives need not carry the CLOCK type, so the inputs of its driver are looked at too.
 set bad {}
 dict for {name inst} $cells {
+  if {[is_used $name]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -349,13 +428,13 @@ dict for {name inst} $cells {
     }
   }
 }
-judge clocks $bad "no spare pin on a clock net or a net the clock tree drives, every spare CLK on a tie net"
+judge clocks $bad "no unused spare pin on a clock net or a net the clock tree drives, every unused spare CLK on a tie net"
 
 # Check the flip-flop ties
 set bad {}
 set flops 0
 dict for {name inst} $cells {
-  if {[dict get $rows $name kind] ne "flop"} {
+  if {[dict get $rows $name kind] ne "flop" || [is_used $name]} {
     continue
   }
   incr flops
@@ -372,29 +451,36 @@ dict for {name inst} $cells {
     }
   }
 }
-judge flop_ties $bad "$flops flip-flops with RESET_B high and CLK, D, SCD, SCE low"
+judge flop_ties $bad "$flops unused flip-flops with RESET_B high and CLK, D, SCD, SCE low"
 
 # Measure the distance of each kind
-# The figure is the largest, over the level's standard cells, of the distance from a cell's centre to the nearest spare's centre.
+# The figure is the largest, over the level's standard cells, of the distance from a cell's centre to the nearest unused spare's centre.
+# A used spare is logic now, so it is measured and no longer measured to.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 set places {}
+set used_kinds {}
 dict for {name inst} $cells {
-  dict lappend places [dict get $rows $name kind] {*}[centre $inst]
+  if {[is_used $name]} {
+    dict incr used_kinds [dict get $rows $name kind]
+  } else {
+    dict lappend places [dict get $rows $name kind] {*}[centre $inst]
+  }
 }
 set measured {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore] && ![$master isFiller] && [$inst isPlaced] && ![is_spare $inst]} {
+  if {[$master isCore] && ![$master isFiller] && [$inst isPlaced] && (![is_spare $inst] || [is_used [$inst getName]])} {
     lappend measured [$inst getName] {*}[centre $inst]
   }
 }
 puts "spares: measuring [expr {[llength $measured] / 3}] standard cells"
 foreach kind $kinds {
+  set used [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
   if {![dict exists $places $kind]} {
-    result FAIL distance "$kind: no spare of this kind in the database"
+    result FAIL distance "$kind: no unused spare of this kind in the database, $used used"
     continue
   }
   set spots [dict get $places $kind]
@@ -415,8 +501,11 @@ foreach kind $kinds {
   }
   set worst [expr {sqrt($worst)}]
   lassign $worst_cell name x y
-  set text [format "%-5s %6.1f um from %s at (%.1f, %.1f), %d spares, limit %s um" $kind $worst $name $x $y [expr {[llength $spots] / 2}] $limit]
-  if {$worst <= $limit} {
+  set text [format "%-5s %6.1f um from %s at (%.1f, %.1f), %d left, %d used, limit %s um" $kind $worst $name $x $y [expr {[llength $spots] / 2}] $used $limit]
+  # A kind that a fix took leaves a hole of the group pitch, so its figure is reported, not judged
+  if {$used > 0} {
+    result NOTE distance "$text, not judged since a fix took $used"
+  } elseif {$worst <= $limit} {
     result PASS distance $text
   } else {
     result FAIL distance $text
@@ -458,4 +547,4 @@ if {$failures > 0} {
   puts "spares: FAIL $design, $failures of $items items failed"
   exit 1
 }
-puts "spares: PASS $design, $spare_count spares and $tie_count tie cells in [dict size $groups] groups, all $items items"
+puts "spares: PASS $design, $spare_count spares and $tie_count tie cells in [dict size $groups] groups, $used_count used, all $items items"
