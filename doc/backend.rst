@@ -618,6 +618,157 @@ Three own checks run on the spare layouts besides the others:
 * The floorplan check reads the placed cells against 70% and, with the
   spares, against 71%.
 
+Metal-only ECO
+--------------
+
+Release 1.2.1 changes the logic of both levels by wiring alone, on the spare
+layouts of release 1.2. No cell is added, removed, resized or moved: every
+new gate and the one new register are spares of the inventory, and the base
+layers (wells, implants, Activ, poly, contacts and their fill) stay as
+released. The change itself (the slip mask, ``SEARCH_STATUS`` [3] and the
+``ID`` revision) is specified in the interface guide, and its RTL is a patch
+in ``eco/metal/`` applied after release 1.1's.
+
+Patch
+~~~~~
+
+The ECO netlist step (``flow/eco_netlist.py``) reads the released netlist
+with the spares set aside and the new synthesis, finds the changed register
+inputs by simulation and proves the others unchanged, as for release 1.1.
+Each changed input is then expressed through the nets that the released
+netlist already has, in this order of preference:
+
+#. A change at one input pin inside the logic that only this register input
+   reads. The new pin function takes the pin's own net and at most three
+   others. The other paths through that logic, such as the loop trace's read
+   into ``answer_data``, keep their gates and wires.
+#. A function of the old register input, the new register's output and at
+   most two other nets.
+#. The gates of the new synthesis, copied back to nets that the released
+   netlist has, with any of their nets that is a function of at most four
+   released nets taken as such a function.
+
+The functions are read from simulation, so the step repeats with each
+counterexample of the final proof until the patched netlist is proved equal
+to the new synthesis at every register input and output. The new logic is
+mapped onto the spare kinds with ABC (INV, NAND2, NOR2, AOI21, OAI21, MUX2,
+XOR2), and each gate takes the nearest unused spare of its kind to the cells
+it joins, the gate with the most placed neighbours first. The new register
+takes the nearest unused spare flip-flop to the drivers of its inputs.
+
+On the release 1.2 databases the step gives the following, and the stage
+stops if the spares it takes are not free.
+
+=====  =======  ==========================================================  =====
+Level  Inputs   Change                                                      Spares
+=====  =======  ==========================================================  =====
+lane   17       ``slip_direction[q]``: a MUX2 ahead of D, selecting the      32
+                old input or the bit itself by ``FAIL_MASK`` bit q;
+                ``slip_seen[q]``: one pin of its last gate, through a NOR2
+                and an inverter with the mask bit; ``evt_slip``: a new OR
+                of the eight masked slips
+top    2, and   ``u_scu_regs.search_restarted_reg`` on spare flip-flop        8
+       one new  ``spare_g16_flop_0``; ``answer_data[3]``: one side pin of
+       register its last gate, the read of ``SEARCH_STATUS`` [3];
+                ``prdata[8]``: the ``ID`` revision on the APB side
+=====  =======  ==========================================================  =====
+
+The lane uses 9 INV, 9 NOR2, 8 MUX2, 4 OAI21 and 2 NAND2 of its 195 spare
+gates and flip-flops. The top uses 3 INV, 2 AOI21, 1 MUX2, 1 NAND2 and
+1 flip-flop of its 338. No spare buffer or delay cell is planned. One is
+taken only if hold, slew or fanout needs it, and a slew or fanout miss on a
+long new net is mended by a spare ``buf_8``. Antennas are mended by wiring,
+not by diodes.
+
+Spare flip-flop
+~~~~~~~~~~~~~~~
+
+The restart flag takes ``spare_g16_flop_0`` of the top's centre group, 68 um
+from the gates that feed it. It is joined as follows:
+
+* Clock: the nearest free-running leaf of the top's own branch with room
+  for one more sink, never a clock gate's output nor a net that feeds a lane.
+  A leaf of the top's branch arrives within the branch's window, so the
+  staggered capture and the branch window check stay as they are. If no
+  leaf within 100 um has room, the group's ``buf_8`` splits the nearest full
+  leaf, and that is written down with the run.
+* Reset: the nearest copy of the core reset that the registers of
+  ``u_scu_regs`` use, with room under the fanout limit of 8.
+* Scan: it goes into the top's own unit chain that gains the least wire, as
+  the chain neighbour's scan input source, with ``SCE`` on the top's scan
+  enable. It is never the last flip-flop of a chain, so no lockup latch
+  moves. The chain file and the hand-off chain description are written
+  again, and the scan shift, branch window, shift drop and clock checks run
+  on them.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+The stage routes the changed nets only: the new nets, the tie nets that
+lose a spare input, and each released net whose pins change. A released
+net that gains a load is rerouted whole, because the router cannot extend a
+held wire. At the lane 15 of the 57 released nets that the patch touches
+use Metal4 or Metal5 (the ``FAIL_MASK`` bits run across the lane to their
+fail and slip logic). Those nets are rerouted on Metal2 to Metal5 as the
+release routed them, so Via3 to Metal5 change with them. Every other net
+is held as special wiring, with its router patches, in a session started
+from the DEF, as in the spare stage. TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are held at both levels. Metal fill is written again from the new
+wiring, and only the layers that the fix changes can change. Active and
+poly fill depend on the cell outlines alone and stay as released.
+
+Thin paths
+~~~~~~~~~~
+
+* Lane setup, +0.016 ns from the capture SRAM's read to the capture
+  registers: the patch does not touch that path. The new wires on Metal2 and
+  Metal3 pass beside it, which can add coupling of a few femtofarads.
+* Top setup, +0.087 ns from the loop trace's SRAM into ``answer_data``:
+  ``answer_data[3]`` changes only at the side pin of its last gate that
+  carries the register read, so the SRAM's path through that gate keeps its
+  gates and wires. It loses a load on the side net.
+* Top test-mode hold, +0.053 ns: the new flip-flop's scan input comes from
+  its chain neighbour over a new wire, and the neighbour's scan input from
+  the new flip-flop. Both are checked at the fast corner after routing, and
+  a short one takes a spare delay cell.
+
+The stage reports setup and hold at every changed register input with the
+released parasitics on released nets, and stops on a setup miss. Sign-off
+decides from the extracted layout.
+
+Sign-off
+~~~~~~~~
+
+``signoff/lane_metal.toml`` and ``signoff/scu_metal.toml`` include the locked
+limits and are run whole, with equivalence against the resynthesized patched
+RTL. Their ``[frozen]`` tables start from the release 1.2 spare databases:
+
+===============  ==================================================  =========
+Item             Kept                                                Goal
+===============  ==================================================  =========
+keep             pins, pin order (lane), outline, placement, base
+                 layers, clock tree
+layers           TopVia1, TopMetal1, TopVia2, TopMetal2
+except           ``spare_g16_flop_0`` (top): a new sink of the clock
+                 tree, from the spares
+cells added,                                                         0
+removed, moved
+and resized
+nets rerouted                                                        the
+                                                                     stage's
+                                                                     count
+===============  ==================================================  =========
+
+The inventory ``views/spares.csv`` gains a column ``drives``, the net that
+each used spare now drives. The spare check reads it: a used spare must
+drive its listed net, which has a load, with no input open or tied, and an
+unused one must still be tied as in release 1.2. The distance limit of
+release 1.2 is judged for each kind of which no spare was taken. For a kind
+that the fix took, the figure for the spares left is reported, since each
+spare taken leaves a hole of the group pitch. The layer comparison against
+release 1.2 lists every layer that changed, fill included, and fails if a
+held layer changed. Its list is the mask count of the fix.
+
 Settings by stage
 -----------------
 

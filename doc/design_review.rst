@@ -14,7 +14,8 @@ reviewed the same way before any ECO script was written, and its cases are
 entered under Fail mask ECO as EC-1 to EC-10. The spare cell plan of release
 1.2 was worked through on the routed layouts of release 1.1 before the spare
 stage was written, and its cases are entered under Spare cells as SP-1 to
-SP-9.
+SP-9. The metal-only ECO plan of release 1.2.1 was worked through before its
+stage ran, and its cases are entered under Metal-only ECO as MO-1 to MO-13.
 
 The last column names the test or run that covers each finding, with its
 result. The results are those of release 1.0.1, whose layouts are the lane of
@@ -583,4 +584,228 @@ figures below come from those databases unless a run is named.
        ``dfrbpq_1``, which the scan stage swaps.
      - minor
      - Corrected, with the delay cell of SP-1 making 13.
+     - Not covered by a test.
+
+Metal-only ECO
+--------------
+
+The plan of release 1.2.1 (*Back end*, Metal-only ECO) was worked through
+before its stage was run, on the spare layouts and sign-off reports of
+release 1.2 and on the ECO netlist step's dry run on those databases (its
+edit list, report and cell centres). Timing figures marked as estimates come
+from one session on the lane's spare layout at the slow corner with placement
+parasitics, read once as released and once with the dry run's edits applied,
+so that only the difference counts. Wire lengths are straight distances
+between cell centres. Nothing here comes from a routed or extracted ECO
+layout, so the last column says what is to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MO-1
+     - The plan says that the lane's thin path is untouched and that new
+       wires only pass beside it. The +0.016 ns path ends at
+       ``trace_read_data[25]_reg``, the trace read of the capture SRAM, and
+       the next two are ``trace_read_data[26]`` (+0.047 ns) and
+       ``trace_read_data[23]`` (+0.077 ns). No released net that the patch
+       touches runs beside their wiring today. The spares chosen do.
+       ``spare_g07_mux2_0`` (slip_direction[1]) sits at (275.5, 243.8),
+       8.4 um from ``_10996_`` and 37 um from ``trace_read_data[25]_reg``,
+       and its four nets run about 300 um east to the slip registers along
+       the same span as ``channel_10_net``, whose 332 um of Metal3 at
+       y = 249.06 carries the +0.077 ns path. Group 8's seven used spares
+       are 1.5 to 12.8 um from that Metal3 run, and ``spare_g14_mux2_0``
+       is 4.4 um under the same path's 343 um of Metal5 (``net3753``).
+     - serious
+     - Keep the spares and their nets off the nets of every path under
+       0.1 ns. The step should refuse a spare within about 20 um of such a
+       net's wiring, and MO-2 removes the two far multiplexers. The plan's
+       text should name the endpoint as the trace read data registers.
+     - To run: the step's dry run again with the rule, and lane sign-off
+       timing at slow, with ``trace_read_data[25]``, ``[26]`` and ``[23]``
+       compared against release 1.2 (+0.016, +0.047 and +0.077 ns).
+   * - MO-2
+     - Each group has one ``mux2_1``, and the eight slip_direction
+       multiplexers are placed one at a time at the nearest free one. The
+       slip and mask registers all sit within x 450 to 595 um and
+       y 190 to 250 um, but four multiplexers land 204 to 334 um from their
+       neighbours (groups 3, 7, 10 and 14), each with four wires of that
+       length. Into 470 um of wire, 1.4 times 330 um, an X1 spare at the
+       slow corner gives 0.70 ns of delay and 0.60 ns of slew (``mux2_1``),
+       1.03 and 1.21 ns (``nor2_1``) and 1.21 and 1.42 ns (``o21ai_1``),
+       from an input slew of 0.3 ns. The estimate loses
+       1.13 ns at ``slip_direction[1]``, 1.02 ns at ``slip_direction[0]``
+       and 1.14 ns at ``evt_slip``, whose new OR runs through five X1 spares
+       from group 9 down to the register at y = 32. ``evt_slip`` has
+       +1.627 ns in sign-off, so it would keep about 0.5 ns before any
+       detour around Metal2 that is up to half taken.
+     - moderate
+     - Let the step change ``slip_direction`` at the pins of its released
+       AND-OR, reading the masked slips that it already builds for
+       ``slip_seen``, so that no multiplexer is needed. Failing that, build
+       a multiplexer from the kinds left in groups 8, 9 and 11, and assign
+       spares for the least total wire with a limit of about 150 um a gate,
+       not greedily.
+     - To run: the step's dry run, which lists each gate's distance; the
+       stage's setup report at the changed inputs; lane sign-off timing and
+       electrical at slow, with ``evt_slip`` held above 1.0 ns.
+   * - MO-3
+     - The restart flag's clock. By the nearest-leaf rule the flip-flop
+       takes ``clknet_5_10__leaf_clock_top_registers_net``, whose
+       ``buf_16`` is 74 um away with 6 sinks. That leaf is on the top's own
+       branch, and its sinks arrive 3.33 to 3.68 ns at slow and 1.43 to
+       1.58 ns at fast, inside the top branch window of 3.20 to 3.81 ns and
+       1.34 to 1.64 ns (branch window check on the spare layouts). But the
+       step hands the stage 146 candidate nets, among them the branch
+       gate's output ``clk_top``, the four lanes' stage clocks, the trunks
+       and ``clock_sram_net``, and the leaf that gains a sink is rerouted
+       whole, which moves the arrivals of its six sinks, one of them the
+       first stage of ``u_apb_bridge.u_sync_request``.
+     - minor
+     - The stage should take only leaves that the branch window check
+       counts on the top branch, not trust the candidate list, and should
+       join the new sink by a branch of its own (see MO-7) rather than
+       reroute the leaf.
+     - To run: the branch window check, the clock slew check and sign-off
+       ``clocks`` on the ECO layout, with the leaf's arrivals before and
+       after in the stage's log.
+   * - MO-4
+     - The restart flag's chain place. By least added wire it goes into
+       chain 7 between ``u_apb_bridge.held_wdata[14]_reg`` and
+       ``u_apb_bridge.held_write_reg`` (7.6 um more chain). Both are on the
+       bridge's hold clock. In shift at fast, ``held_wdata[14]`` is clocked
+       from 1.347 ns and the flag's leaf up to 1.581 ns, so the new scan
+       input sees up to 0.23 ns of late capture against the top's test-mode
+       hold of +0.053 ns. Chain 7 happens to be one of the two 105-flop
+       chains. Any of the six 106-flop chains would have grown to 107 and
+       broken the equal-length rule.
+     - moderate
+     - Choose only among the shortest chains, and only places whose
+       neighbours are on the flag's leaf or sub-branch: chain 7 between
+       ``u_apb_bridge.acknowledge_reg`` and the request synchronizer's first
+       stage (79 um more chain, leaves 5_9 and 5_10), never between two
+       stages of a synchronizer. Sign-off's crossings check does not judge
+       scan paths, so no crossing entry is needed for the chain.
+     - To run: hold at fast in shift and capture in top sign-off, the scan
+       shift check on the new chain file, and the unit chain lengths.
+   * - MO-5
+     - The slip mask against the fail mask. The patch masks ``declare`` into
+       ``reported`` and uses it for ``SLIP_STATUS``, the direction bits and
+       ``evt_slip``, so a slip at E+1 is judged with the old mask and one at
+       E+2 with the new, the same edge at which ``capture_fail`` changes.
+       Every row of the interface's case table follows from the patch,
+       because ``declare_plus`` is a subset of ``declare``. The status
+       clock still opens on a masked slip, which changes nothing.
+     - none
+     - None needed.
+     - To run: the lane's extra bench with the slip mask cases at the lane
+       bus, and the main bench on the patched RTL and on both ECO netlists.
+   * - MO-6
+     - ID while the core is in reset. The new ``prdata[8]`` input reads
+       ``answered``, ``requesting`` and ``core_ready`` (APB leaves),
+       ``paddr``, ``pwrite`` and ``answer_data[8]``. The last is on the core
+       side, but ``prdata[8]`` already read it under the qualified
+       ``answer_data`` to ``prdata`` crossing, so no new crossing appears.
+       Its gates are in centre group 17. The released gate that drove the
+       old input is left with no load.
+     - none
+     - None needed. The stage report should list the cells left without a
+       load.
+     - To run: the bench's ID reads (0x4B530100 in core reset, 0x4B530101
+       after) in gate-level simulation of the top's ECO netlist, and
+       sign-off ``crossings``.
+   * - MO-7
+     - Hold and antennas with no cell to add. The kit allows 200 times the
+       gate area of metal on a gate before it joins a diffusion. For a spare
+       input of 0.226 to 0.407 um2 that is about 215 to 390 um of
+       minimum-width wire, and the lane's new nets run up to 330 um from a
+       gate's neighbours. Without diodes the only repair is a jumper to a
+       layer above the long run, which is Metal4 at either level, and no
+       held net can take one. The top's release routed up to TopMetal1, but
+       TopMetal1 is held. Each group has one delay cell, and EC-6 needed one
+       delay cell for a single new scan input.
+     - moderate
+     - The plan should name jumper-only repair (``repair_antennas
+       -jumper_only``) on the changed nets alone, cap routing at Metal5 at
+       both levels, and stop on a remaining violation. A second hold repair
+       near one group takes the next nearest group's delay cell, and the
+       stage reports it.
+     - To run: the stage's antenna report and sign-off ``antenna``, and
+       hold at fast in every mode at both levels.
+   * - MO-8
+     - A released net that gains a load is rerouted whole. At the lane, 15
+       of the 35 released signal nets that the edit list names or unhooks
+       use Metal4 or Metal5, so Via3, Metal4, Via4 and Metal5 become masks
+       of the fix. At the top the clock leaf and the reset net ``net1532``
+       are rerouted as well.
+     - moderate
+     - Route each new load as a branch net from the spare's pin to the
+       nearest pin of the released net on Metal1 to Metal3, and merge it
+       into that net in the database. The released wiring then stays
+       special wiring, and Via3 and Metal4 can be held at the lane. Where a
+       candidate list offers several copies, prefer one routed below
+       Metal4.
+     - To run: the layer comparison against release 1.2, whose list of
+       changed layers is the mask count.
+   * - MO-9
+     - The distance rule after use. Measured on the dry run's cells, the
+       lane's worst distance to a free spare grows from 132.9 to 304.3 um
+       for ``mux2_1``, from 126.8 to 232.3 um for ``nor2_1``, from 131.4 to
+       217.7 um for ``inv_1`` and from 131.5 to 220.0 um for ``o21ai_1``,
+       against 160 um in release 1.2. Groups 8, 9 and 11 keep no inverter,
+       NOR2, multiplexer or OAI21.
+     - moderate
+     - MO-2 saves most of the multiplexers. The inventory should record the
+       figure of each kind after the fix, as the limit that a later fix
+       starts from, and the spare check should fail when a kind has no
+       figure.
+     - To run: the spare check on the ECO layouts, with its report of each
+       taken kind.
+   * - MO-10
+     - Equivalence and the frozen exception. ``spare_g16_flop_0`` stands
+       for ``u_scu_regs.search_restarted_reg``, which sign-off's ``equiv``
+       handles as a renamed register. The ``[frozen]`` exception must match
+       the name that the clock tree item prints, which may be the pin or
+       the leaf rather than the instance. The goal for rerouted nets is
+       whatever the stage reports, so it bars nothing.
+     - minor
+     - Run ``frozen`` alone once on the stage's database, and set the
+       exception to the printed name. Set the rerouted net goals from this
+       plan's counts.
+     - To run: ``signoff run signoff/scu_metal.toml --only frozen`` with its
+       own output folder, then the whole sign-off of both levels.
+   * - MO-11
+     - The dry run's edit list joins ``evt_slip_reg/D`` and the other
+       register inputs to ``eco_31`` and the like before the lines that
+       create those nets. A stage that applies the list in order stops on
+       its first line.
+     - minor
+     - Create every new net before any pin is joined, or have the step
+       write the list in that order.
+     - To run: the stage on the dry run's edit list.
+   * - MO-12
+     - The top's changed inputs have room, but the read of the flag goes far.
+       On the release 1.2 extraction at slow, ``prdata[8]`` has +2.129 ns in
+       capture mode, where the APB side runs on ``clk``, and the register
+       read into ``answer_data[3]`` through ``_4427_/A`` has +2.186 ns. The
+       flag's output must reach ``spare_g14_aoi_0``, 419 um from
+       ``spare_g16_flop_0``, on the flip-flop's X1 output, and the AOI21
+       drives 173 um back to ``_4427_``. ``prdata[8]``'s gates in group 17
+       are about 245 um from the register.
+     - minor
+     - Take the AOI21 of group 16, beside the flag, for the read. The
+       stage's setup report at the changed inputs shows whether group 17
+       is close enough for ``prdata[8]``.
+     - To run: top sign-off timing in func, shift and capture at slow.
+   * - MO-13
+     - The plan gives the restart flag's spare as 68 um from its drivers.
+       The dry run gives 77.9 um.
+     - minor
+     - Take the figure from the stage's run.
      - Not covered by a test.
