@@ -680,6 +680,21 @@ taken only if hold, slew or fanout needs it, and a slew or fanout miss on a
 long new net is mended by a spare ``buf_8``. Antennas are mended by wiring,
 not by diodes.
 
+If a gate's nearest free spare lies more than 200 um from the cells it
+joins, the step maps the logic again without MUX2, and then without AOI21 and
+OAI21 as well, and keeps the mapping whose farthest gate is nearest. On the
+release 1.2 lane neither smaller set helps (437 um and no fit), because the
+17 changed registers sit within 150 by 60 um and the groups are 180 um apart,
+so the full set stands.
+
+The stage estimates the setup slack at every changed register input from
+the placement, before routing. Where one is under 0.3 ns, it takes the
+longest new or changed net on the worst path and puts the nearest unused
+spare ``buf_8`` at its driver, provided that buffer is within 50 um. At the
+lane ``evt_slip`` came out at -0.109 ns with the OR of the eight masked slips
+spread over the lane, and one buffer (``spare_g09_buf_0``) brought it to
++0.227 ns. The lane therefore uses 33 spares.
+
 Spare flip-flop
 ~~~~~~~~~~~~~~~
 
@@ -694,12 +709,16 @@ from the gates that feed it. It is joined as follows:
   leaf, and that is written down with the run.
 * Reset: the nearest copy of the core reset that the registers of
   ``u_scu_regs`` use, with room under the fanout limit of 8.
-* Scan: it goes into the top's own unit chain that gains the least wire, as
-  the chain neighbour's scan input source, with ``SCE`` on the top's scan
-  enable. It is never the last flip-flop of a chain, so no lockup latch
-  moves. The chain file and the hand-off chain description are written
-  again, and the scan shift, branch window, shift drop and clock checks run
-  on them.
+* Scan: it goes into one of the top's shortest chains, so that the chains
+  stay within one flip-flop of each other, between two flip-flops on its own
+  clock leaf, at the place that adds the least wire, with ``SCE`` on the top's
+  scan enable. A place on its own leaf keeps the shift path free of new skew
+  (MO-4). It is never the last flip-flop of a chain, so no lockup latch
+  moves. The stage puts it in chain 7 between
+  ``u_apb_bridge.u_sync_request.stage1_reg`` and ``request_seen_reg``, for
+  79 um more chain. The chain file and the hand-off chain description are
+  written again, and the scan shift, branch window, shift drop and clock
+  checks run on them.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
@@ -712,7 +731,12 @@ use Metal4 or Metal5 (the ``FAIL_MASK`` bits run across the lane to their
 fail and slip logic). Those nets are rerouted on Metal2 to Metal5 as the
 release routed them, so Via3 to Metal5 change with them. Every other net
 is held as special wiring, with its router patches, in a session started
-from the DEF, as in the spare stage. TopVia1, TopMetal1, TopVia2 and
+from the DEF, as in the spare stage. A round that leaves a router marker
+routes the held nets named in the marker again in the next round, up to
+three rounds. Antennas on the changed nets are mended on the global routes
+by jumpers to a higher layer, with a ratio margin of 30%, before detailed
+routing. A violation that the jumpers leave is reported and left to
+sign-off's antenna check. TopVia1, TopMetal1, TopVia2 and
 TopMetal2 are held at both levels. Metal fill is written again from the new
 wiring, and only the layers that the fix changes can change. Active and
 poly fill depend on the cell outlines alone and stay as released.

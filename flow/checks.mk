@@ -24,8 +24,9 @@ signoff: lane-final lane-views scu-final scu-views
 	echo "signoff: hand-off drop results, index and GDS checksums"; $(MAKE) --no-print-directory views-ir views-index gds-checksums || status=1; \
 	echo "signoff: the fail mask ECO"; $(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "signoff: the spare cells"; $(MAKE) --no-print-directory spares-signoff || status=1; \
+	echo "signoff: the metal-only fix"; $(MAKE) --no-print-directory metal-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; exit 1; fi; \
-	echo "signoff: PASS, both levels and every own check, before and after the ECO and with the spares"
+	echo "signoff: PASS, both levels and every own check, before and after the ECO, with the spares and after the metal-only fix"
 
 # Own checks on the signed-off layouts, netlists and parasitics
 own-checks: flat-timing branch-windows clock-slew hold-buffers scan-shift shift-ir floorplan-final four-state-final

@@ -3,6 +3,8 @@
 import argparse
 import fnmatch
 import hashlib
+import itertools
+import json
 import os
 import re
 import subprocess
@@ -21,6 +23,9 @@ parser.add_argument("--out", required=True, help="Tcl edit list")
 parser.add_argument("--report", required=True)
 parser.add_argument("--inserted-pin", action="append", default=[], help="instance pins that the layout drives, as globs")
 parser.add_argument("--work", required=True, help="folder for the proofs")
+parser.add_argument("--spares", help="spare inventory: the patch then takes spare cells only")
+parser.add_argument("--locations", help="centre of every placed instance: NAME X Y")
+parser.add_argument("--examples", help="counterexamples of earlier attempts, added to the simulation")
 args = parser.parse_args()
 
 ALL = (1 << args.vectors) - 1
@@ -324,8 +329,32 @@ functions = read_functions(args.liberty)
 print(f"eco-netlist: {len(functions)} combinational cells in the library")
 start = Netlist(args.start, masters, functions)
 synth = Netlist(args.synth, masters, functions)
+
+# Set the spares and their tie cells aside, since they take part in no function
+SPARES = {}
+if args.spares:
+    with open(args.spares) as stream:
+        rows = [line.strip().split(",") for line in stream if line.strip() and not line.startswith("#")]
+    if not rows or rows[0][:6] != ["instance", "master", "group", "kind", "x_um", "y_um"]:
+        sys.exit(f"eco-netlist: FAIL, {args.spares} has no inventory header")
+    for row in rows[1:]:
+        if len(row) not in (6, 7):
+            sys.exit(f"eco-netlist: FAIL, unparsed inventory row {','.join(row)}")
+        name, master, group, kind, x, y = row[:6]
+        if name not in start.instances or start.instances[name][0] != master:
+            sys.exit(f"eco-netlist: FAIL, spare {name} of the inventory is not a {master} in the start netlist")
+        if len(row) == 7 and row[6]:
+            sys.exit(f"eco-netlist: FAIL, spare {name} is already used")
+        SPARES[name] = (master, kind, float(x), float(y), start.instances.pop(name)[1])
+    start.driver = {net: driver for net, driver in start.driver.items() if driver[0] not in SPARES}
+    start.loads = {net: [load for load in loads if load[0] not in SPARES] for net, loads in start.loads.items()}
+    print(f"eco-netlist: {len(SPARES)} spare and tie cells set aside")
 print(f"eco-netlist: start {len(start.instances)} cells, patched synthesis {len(synth.instances)} cells")
 os.makedirs(args.work, exist_ok=True)
+if args.examples:
+    for example in json.load(open(args.examples)):
+        add_example({tuple(key): value for key, value in example})
+    print(f"eco-netlist: {len(EXAMPLES)} counterexamples of earlier attempts added to the simulation")
 
 removed_registers = [name for name, (cell, _) in start.instances.items()
                      if start.sequential(cell) and name not in synth.instances and not name.startswith("scan_lockup_")
@@ -395,6 +424,280 @@ def new_cell(cell):
     return instance
 
 
+# Leaves (registers, macros and input ports) that a net depends on
+SUPPORTS = {}
+
+
+def support(netlist, net):
+    memo = SUPPORTS.setdefault(id(netlist), {})
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(current)
+        if driver is None or netlist.sequential(netlist.instances[driver[0]][0]):
+            memo[current] = frozenset([current if driver is None else driver])
+            stack.pop()
+            continue
+        cell, pins = netlist.instances[driver[0]]
+        pending = [pins[p] for p, d in masters[cell].items() if d == "input" and pins[p] not in memo]
+        if pending:
+            stack.extend(pending)
+            continue
+        stack.pop()
+        memo[current] = frozenset().union(*[memo[pins[p]] for p, d in masters[cell].items() if d == "input"])
+    return memo[net]
+
+
+def leaf_keys(netlist, keys):
+    return {("port", key) if isinstance(key, str) else ("reg", key[0], key[1]) for key in keys}
+
+
+# Registers whose inputs change, whose outputs a new function may read back
+CHANGED_REGISTERS = set()
+
+
+# Express a new net as a function of at most four nets that the start netlist has, found by simulation
+TABLES = 0
+
+
+def table_cell(net):
+    global TABLES
+    value = synth.value(net)
+    wanted = leaf_keys(synth, support(synth, net))
+    candidates = []
+    for name in sorted(set(start.driver) | {p for p, d in start.ports.items() if d == "input"}):
+        driver = start.driver.get(name)
+        if driver and (driver[0] in SPARES or start.instances[driver[0]][0].startswith("sg13g2_tie")):
+            continue
+        keys = leaf_keys(start, support(start, name))
+        if keys <= wanted:
+            candidates.append((len(keys), name, keys))
+    candidates.sort(key=lambda entry: (-entry[0], entry[1]))
+    chosen = []
+    seen = set()
+    for size, name, keys in candidates:
+        if start.value(name) in seen or start.value(name) ^ ALL in seen:
+            continue
+        seen.add(start.value(name))
+        chosen.append((name, keys))
+        if len(chosen) == 16:
+            break
+    covered = set().union(*[keys for _, keys in chosen]) if chosen else set()
+    for size, name, keys in candidates:
+        own = any(key[0] == "reg" and key[1] in CHANGED_REGISTERS for key in keys)
+        if size == 1 and (own or not keys <= covered) and start.value(name) not in seen:
+            seen.add(start.value(name))
+            chosen.append((name, keys))
+    values = [start.value(name) for name, _ in chosen]
+    for size in range(1, 5):
+        for combination in itertools.combinations(range(len(chosen)), size):
+            table = []
+            for minterm in range(1 << size):
+                selected = ALL
+                for position, index in enumerate(combination):
+                    selected &= values[index] if minterm >> position & 1 else values[index] ^ ALL
+                ones = selected & value
+                if ones and selected & ~value & ALL:
+                    break
+                table.append(1 if ones else 0)
+            else:
+                if all(table) or not any(table):
+                    continue
+                return make_table([chosen[index][0] for index in combination], table)
+    return None
+
+
+def make_table(nets, table):
+    global TABLES
+    pins = "ABCD"[:len(nets)]
+    terms = []
+    for minterm, bit in enumerate(table):
+        if bit:
+            terms.append("(" + " & ".join(pin if minterm >> position & 1 else f"~{pin}" for position, pin in enumerate(pins)) + ")")
+    expression = " | ".join(terms)
+    cell = f"table_{TABLES}"
+    TABLES += 1
+    masters[cell] = {pin: "input" for pin in pins}
+    masters[cell]["Y"] = "output"
+    functions[cell] = {"Y": (compile(f"({expression}) & ALL", cell, "eval"), expression)}
+    instance = new_cell(cell)
+    output = f"{instance}_Y"
+    operations.append(("net", output))
+    operations.append(("connect", instance, "Y", [output]))
+    for pin, net in zip(pins, nets):
+        operations.append(("connect", instance, pin, available.get(start.value(net), [net])))
+    print(f"eco-netlist: {output} is a function of {' '.join(nets)}")
+    return output
+
+
+# Express a changed input through its old net, the new registers it reads and one or two other nets
+def endpoint_table(old_net, new_net):
+    value = synth.value(new_net)
+    wanted = leaf_keys(synth, support(synth, new_net))
+    old_keys = leaf_keys(start, support(start, old_net))
+    fixed = [old_net]
+    for key in sorted(wanted - old_keys):
+        net = made.get(leaf(key)) or next(iter(available.get(leaf(key), [])), None)
+        if net is None:
+            return None
+        fixed.append(net)
+    if len(fixed) > 3:
+        return None
+    values = {}
+
+    def value_of(net):
+        if net not in values:
+            values[net] = start.value(net) if net in start.driver or net in start.ports else leaf_value(net)
+        return values[net]
+
+    def consistent(nets):
+        table = []
+        for minterm in range(1 << len(nets)):
+            selected = ALL
+            for position, net in enumerate(nets):
+                selected &= value_of(net) if minterm >> position & 1 else value_of(net) ^ ALL
+            ones = selected & value
+            if ones and selected & ~value & ALL:
+                return None
+            table.append(1 if ones else 0)
+        return table
+    # Rank the other nets by how closely one of their values covers the cases where the input changed
+    difference = value ^ value_of(old_net)
+    candidates = []
+    for name in sorted(start.driver):
+        driver = start.driver[name]
+        if driver[0] in SPARES or start.instances[driver[0]][0].startswith("sg13g2_tie") or name in fixed:
+            continue
+        if not leaf_keys(start, support(start, name)) <= wanted:
+            continue
+        candidate = value_of(name)
+        if not difference & ~candidate & ALL:
+            candidates.append((bin(candidate).count("1"), name))
+        elif not difference & candidate:
+            candidates.append((bin(candidate ^ ALL).count("1"), name))
+    candidates.sort()
+    names = [name for _, name in candidates]
+    for extra in ([], *([name] for name in names), *itertools.combinations(names[:60], 2)):
+        nets = fixed + list(extra)
+        if len(nets) > 4:
+            break
+        table = consistent(nets)
+        if table is not None and any(table) and not all(table):
+            return make_table(nets, table)
+    return None
+
+
+def leaf_value(net):
+    for value, name in made.items():
+        if name == net:
+            return value
+    sys.exit(f"eco-netlist: FAIL, no value for {net}")
+
+
+# Change one input pin inside the logic that only this input reads, so that the other paths through it stay as they are
+def pin_substitution(label, old_net, new_net):
+    value = synth.value(new_net)
+    wanted = leaf_keys(synth, support(synth, new_net))
+    endpoint = tuple(label.rsplit("/", 1))
+    if start.loads.get(old_net, []) != [endpoint] or old_net not in start.driver:
+        return None
+    own = {}
+    queue = [start.driver[old_net][0]]
+    while queue and len(own) < 300:
+        name = queue.pop(0)
+        cell, pins = start.instances[name]
+        if name in own or start.sequential(cell) or name in SPARES:
+            continue
+        outputs = [net for pin, net in pins.items() if masters[cell][pin] == "output"]
+        if any(load != endpoint and load[0] not in own for net in outputs for load in start.loads.get(net, [])):
+            continue
+        own[name] = [(pin, net) for pin, net in sorted(pins.items()) if masters[cell][pin] == "input"]
+        queue.extend(start.driver[net][0] for _, net in own[name] if net in start.driver)
+    order = []
+
+    def visit(name):
+        if name in order:
+            return
+        for _, net in own[name]:
+            if net in start.driver and start.driver[net][0] in own:
+                visit(start.driver[net][0])
+        order.append(name)
+    for name in own:
+        visit(name)
+
+    def evaluate(forced_pin, forced_value):
+        values = {}
+        for name in order:
+            cell, pins = start.instances[name]
+            scope = {"ALL": ALL}
+            for pin, net in own[name]:
+                if (name, pin) == forced_pin:
+                    scope[pin] = forced_value
+                else:
+                    scope[pin] = values.get(net, None) if net in values else start.value(net)
+            for pin, net in pins.items():
+                if masters[cell][pin] == "output":
+                    values[net] = eval(functions[cell][pin][0], {}, scope)
+        return values[old_net]
+    options = []
+    for name in order:
+        for pin, net in own[name]:
+            low = evaluate((name, pin), 0)
+            high = evaluate((name, pin), ALL)
+            care = low ^ high
+            if (value ^ low) & ~care & ALL:
+                continue
+            target = ~(value ^ high) & care & ALL
+            options.append((len(support(start, net)), name, pin, net, care, target))
+    options.sort(key=lambda option: (option[0], option[1], option[2]))
+    for size, name, pin, net, care, target in options[:40]:
+        extra = [made.get(leaf(key)) or next(iter(available.get(leaf(key), [])), None)
+                 for key in sorted(wanted - leaf_keys(start, support(start, old_net)))]
+        if None in extra or len(extra) > 2:
+            continue
+        fixed = [net] + extra
+        values = {name_: start.value(name_) if name_ in start.driver or name_ in start.ports else leaf_value(name_)
+                  for name_ in fixed}
+        ranked = []
+        for candidate in sorted(start.driver):
+            driver = start.driver[candidate]
+            if driver[0] in SPARES or driver[0] in own or start.instances[driver[0]][0].startswith("sg13g2_tie"):
+                continue
+            if candidate in fixed or not leaf_keys(start, support(start, candidate)) <= wanted:
+                continue
+            other = start.value(candidate)
+            changed_cases = care & (target ^ values[net])
+            if not changed_cases & ~other & ALL:
+                ranked.append((bin(other).count("1"), candidate))
+            elif not changed_cases & other:
+                ranked.append((bin(other ^ ALL).count("1"), candidate))
+        ranked.sort()
+        names = [candidate for _, candidate in ranked]
+        for more in ([], *([candidate] for candidate in names[:200]), *itertools.combinations(names[:30], 2)):
+            nets = fixed + list(more)
+            if len(nets) > 4:
+                break
+            table = []
+            for minterm in range(1 << len(nets)):
+                selected = care
+                for position, name_ in enumerate(nets):
+                    other = values[name_] if name_ in values else start.value(name_)
+                    selected &= other if minterm >> position & 1 else other ^ ALL
+                ones = selected & target
+                if ones and selected & ~target & ALL:
+                    break
+                table.append(1 if ones else 0)
+            else:
+                if any(table) and not all(table):
+                    output = make_table(nets, table)
+                    print(f"eco-netlist: {label} changes at {name}/{pin} only")
+                    return (name, pin, output)
+    return None
+
+
 def build(net):
     value = synth.value(net)
     if value in available:
@@ -413,6 +716,11 @@ def build(net):
         operations.append(("connect", instance, "A", available[value ^ ALL]))
         made[value] = output
         return [output]
+    if args.spares:
+        output = table_cell(net)
+        if output:
+            made[value] = output
+            return [output]
     inputs = {p: build(n) for p, n in pins.items() if masters[cell][p] == "input"}
     instance = new_cell(cell)
     output = f"{instance}_{pin}"
@@ -452,9 +760,282 @@ for name in new_registers:
     for pin, net in sorted(pins.items()):
         if masters[cell][pin] == "input":
             operations.append(("clock" if pin == "CLK" else "reconnect", name, pin, build(net)))
+CHANGED_REGISTERS.update(label.rsplit("/", 1)[0] for label, _, _ in changed)
 for label, old_net, new_net in changed:
     name, pin = label.rsplit("/", 1)
-    operations.append(("reconnect", name, pin, build(new_net)))
+    substitution = pin_substitution(label, old_net, new_net) if args.spares else None
+    if substitution:
+        operations.append(("reconnect", substitution[0], substitution[1], [substitution[2]]))
+        continue
+    output = endpoint_table(old_net, new_net) if args.spares else None
+    if output:
+        made[synth.value(new_net)] = output
+    operations.append(("reconnect", name, pin, [output] if output else build(new_net)))
+
+# Map the new logic onto the spare kinds, and give each new cell the nearest unused spare of its kind
+GATES = {"$_NOT_": ("inv", {"A": "A", "Y": "Y"}), "$_NAND_": ("nand2", {"A": "A", "B": "B", "Y": "Y"}),
+         "$_NOR_": ("nor2", {"A": "A", "B": "B", "Y": "Y"}), "$_AOI3_": ("aoi", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
+         "$_OAI3_": ("oai", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
+         "$_MUX_": ("mux2", {"A": "A0", "B": "A1", "S": "S", "Y": "X"}), "$_XOR_": ("xor2", {"A": "A", "B": "B", "Y": "X"})}
+SPARE_USE = {}
+SPARE_REACH = 200.0
+
+
+def map_to_spares():
+    global operations
+    logic = {name for kind, name, *rest in operations if kind == "cell"}
+    kinds = {}
+    for name in logic:
+        kinds[created[name]] = kinds.get(created[name], 0) + 1
+    print(f"eco-netlist: new gates of the synthesis: {' '.join(f'{count} {cell}' for cell, count in sorted(kinds.items()))}")
+    outputs = {}
+    inputs = {}
+    for operation in operations:
+        if operation[0] == "connect" and operation[1] in logic:
+            cell = created[operation[1]]
+            if masters[cell][operation[2]] == "output":
+                outputs[operation[1]] = (operation[2], operation[3][0])
+            else:
+                inputs.setdefault(operation[1], {})[operation[2]] = tuple(operation[3])
+    driven = {net: name for name, (pin, net) in outputs.items()}
+
+    # Write the new logic as a module whose inputs are the nets it reads and whose outputs feed old pins
+    signals = {}
+
+    def signal(choice):
+        if len(choice) == 1 and choice[0] in driven:
+            return f"n_{driven[choice[0]]}"
+        return signals.setdefault(choice, f"i_{len(signals)}")
+
+    body = []
+    for name in sorted(logic):
+        cell = created[name]
+        pin, net = outputs[name]
+        expression = re.sub(r"\b([A-Z]\w*)\b", lambda m: signal(inputs[name][m.group(1)]), functions[cell][pin][1])
+        body.append(f"  assign n_{name} = {expression};")
+    consumers = []
+    for index, operation in enumerate(operations):
+        if operation[0] in ("reconnect", "connect", "clock") and operation[1] not in logic:
+            for net in operation[3]:
+                if net in driven:
+                    consumers.append((index, net))
+    used_outputs = sorted({net for _, net in consumers})
+    ports = list(signals.values()) + [f"o_{driven[net]}" for net in used_outputs]
+    lines = [f"module patch ({', '.join(ports)});"]
+    lines += [f"  input {name};" for name in signals.values()]
+    lines += [f"  output o_{driven[net]};" for net in used_outputs]
+    lines += [f"  wire n_{name};" for name in sorted(logic)]
+    lines += body
+    lines += [f"  assign o_{driven[net]} = n_{driven[net]};" for net in used_outputs]
+    lines.append("endmodule")
+    source = os.path.join(args.work, "patch.v")
+    mapped = os.path.join(args.work, "patch_mapped.json")
+    with open(source, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    # Map onto the spare kinds, with fewer kinds when a gate's nearest free spare lies too far
+    def attempt(gate_set):
+        result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {source}; hierarchy -top patch; proc; opt; techmap; opt; "
+                                 f"abc -g {gate_set}; opt_clean; write_json {mapped}"],
+                                capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(mapped):
+            sys.exit(f"eco-netlist: FAIL, the new logic was not mapped onto the spare kinds:\n{result.stderr}")
+        module = json.load(open(mapped))["modules"]["patch"]
+        bits = {}
+        for name, port in module["ports"].items():
+            bits[port["bits"][0]] = name
+        gates = []
+        for name, cell in sorted(module["cells"].items()):
+            if cell["type"] not in GATES:
+                sys.exit(f"eco-netlist: FAIL, the mapped patch holds a {cell['type']}, which no spare kind covers")
+            gates.append((cell["type"], {pin: connection[0] for pin, connection in cell["connections"].items()}))
+
+        # Nets of the mapped patch: inputs keep their candidate nets, every gate output is a new net
+        choice_of = {name: choice for choice, name in signals.items()}
+        gate_output = {}
+        for index, (kind, pins) in enumerate(gates):
+            gate_output[pins["Y"]] = f"{args.prefix}_{index}"
+
+        def resolve(bit):
+            if bit in gate_output:
+                return [gate_output[bit]]
+            if bit in ("0", "1"):
+                sys.exit("eco-netlist: FAIL, the mapped patch drives a constant")
+            name = bits.get(bit)
+            if name is None or name not in choice_of:
+                sys.exit(f"eco-netlist: FAIL, bit {bit} of the mapped patch is neither an input nor a gate output")
+            return list(choice_of[name])
+        output_choice = {}
+        for net in used_outputs:
+            bit = module["ports"][f"o_{driven[net]}"]["bits"][0]
+            output_choice[net] = resolve(bit)
+
+        # Place the gates by their neighbours, nearest unused spare first
+        locations = {}
+        with open(args.locations) as stream:
+            for line in stream:
+                name, x, y = line.split()
+                locations[name] = (float(x), float(y))
+        free = {}
+        for name, (master, kind, x, y, pins) in sorted(SPARES.items()):
+            free.setdefault(kind, []).append(name)
+        chosen = {}
+
+        def point_of_net(net):
+            if net in gate_output.values():
+                index = int(net.rsplit("_", 1)[1])
+                return [SPARES[chosen[index]][2:4]] if index in chosen else []
+            driver = start.driver.get(net)
+            if driver and driver[0] in locations:
+                return [locations[driver[0]]]
+            return [locations[load[0]] for load in start.loads.get(net, []) if load[0] in locations][:1]
+
+        neighbours = {index: [] for index in range(len(gates))}
+        for index, (kind, pins) in enumerate(gates):
+            for pin, bit in pins.items():
+                if pin != "Y":
+                    neighbours[index].append(("net", resolve(bit)[0]))
+        for index, net in consumers:
+            operation = operations[index]
+            for gate_index, (kind, pins) in enumerate(gates):
+                if output_choice[net] == [gate_output[pins["Y"]]]:
+                    neighbours[gate_index].append(("inst", operation[1]))
+        for gate_index, (kind, pins) in enumerate(gates):
+            for other, (other_kind, other_pins) in enumerate(gates):
+                if pins["Y"] in [bit for pin, bit in other_pins.items() if pin != "Y"]:
+                    neighbours[gate_index].append(("net", gate_output[other_pins["Y"]]))
+        left = set(range(len(gates)))
+        worst = 0.0
+        report = []
+        while left:
+            def known(index):
+                points = []
+                for what, name in neighbours[index]:
+                    if what == "inst":
+                        if name in locations:
+                            points.append(locations[name])
+                        elif name in SPARE_ALIAS_REVERSE:
+                            points.append(SPARES[SPARE_ALIAS_REVERSE[name]][2:4])
+                    else:
+                        points.extend(point_of_net(name))
+                return points
+            index = max(sorted(left), key=lambda i: len(known(i)))
+            points = known(index)
+            if not points:
+                sys.exit("eco-netlist: FAIL, a patch gate has no placed neighbour")
+            centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            kind = GATES[gates[index][0]][0]
+            if not free.get(kind):
+                return {"worst": 1e9, "gates": gates, "report": [f"no unused spare of kind {kind} is left"]}
+            spare = min(free[kind], key=lambda s: (abs(SPARES[s][2] - centre[0]) + abs(SPARES[s][3] - centre[1]), s))
+            free[kind].remove(spare)
+            chosen[index] = spare
+            left.discard(index)
+            distance = abs(SPARES[spare][2] - centre[0]) + abs(SPARES[spare][3] - centre[1])
+            worst = max(worst, distance)
+            report.append(f"gate {index} ({kind}) takes {spare}, {distance:.1f} um from its neighbours")
+        return {"worst": worst, "gates": gates, "gate_output": gate_output, "resolve": resolve,
+                "output_choice": output_choice, "chosen": chosen, "report": report}
+
+    best = None
+    for gate_set in ["NAND,NOR,AOI3,OAI3,MUX,XOR", "NAND,NOR,AOI3,OAI3,XOR", "NAND,NOR,XOR"]:
+        state = attempt(gate_set)
+        print(f"eco-netlist: mapped with {gate_set}, {len(logic)} new gates take {len(state['gates'])} spare gates, "
+              f"the farthest {state['worst']:.1f} um from its neighbours")
+        if best is None or state["worst"] < best["worst"]:
+            best = state
+        if state["worst"] <= SPARE_REACH:
+            break
+    if best["worst"] >= 1e9:
+        sys.exit(f"eco-netlist: FAIL, {best['report'][-1]}")
+    for line in best["report"]:
+        print(f"eco-netlist: {line}")
+    gates, gate_output, resolve = best["gates"], best["gate_output"], best["resolve"]
+    output_choice, chosen = best["output_choice"], best["chosen"]
+
+    # Rewrite the operations: the spares' pins instead of new cells, the mapped nets instead of the old ones
+    kept = []
+    for operation in operations:
+        if operation[0] in ("cell", "net", "connect") and operation[1] in logic:
+            continue
+        if operation[0] == "net" and operation[1] in driven:
+            continue
+        if operation[0] in ("reconnect", "connect", "clock") and operation[1] not in logic:
+            choice = operation[3]
+            if len(choice) == 1 and choice[0] in driven:
+                operation = operation[:3] + (output_choice[choice[0]],)
+        kept.append(operation)
+    for index, (kind, pins) in enumerate(gates):
+        spare = chosen[index]
+        master = SPARES[spare][0]
+        kept.append(("spare", spare, master))
+        kept.append(("net", gate_output[pins["Y"]]))
+        mapping = GATES[kind][1]
+        kept.append(("connect", spare, mapping["Y"], [gate_output[pins["Y"]]]))
+        for pin, bit in sorted(pins.items()):
+            if pin != "Y":
+                kept.append(("connect", spare, mapping[pin], resolve(bit)))
+        SPARE_USE[spare] = gate_output[pins["Y"]]
+        for name in [n for n in created if n in logic]:
+            created.pop(name, None)
+        created[spare] = master
+    operations = kept
+
+
+# New registers take the nearest unused spare flop to their neighbours
+SPARE_ALIAS = {}
+SPARE_ALIAS_REVERSE = {}
+
+
+def map_registers():
+    global operations
+    locations = {}
+    with open(args.locations) as stream:
+        for line in stream:
+            name, x, y = line.split()
+            locations[name] = (float(x), float(y))
+    flops = sorted(name for name, spare in SPARES.items() if spare[1] == "flop")
+    for name in new_registers:
+        points = []
+        for operation in operations:
+            if operation[0] in ("reconnect", "connect") and operation[1] == name and operation[2] != "CLK":
+                for net in operation[3][:1]:
+                    driver = start.driver.get(net)
+                    if driver and driver[0] in locations:
+                        points.append(locations[driver[0]])
+        if not points:
+            sys.exit(f"eco-netlist: FAIL, new register {name} has no placed neighbour")
+        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        if not flops:
+            sys.exit("eco-netlist: FAIL, no unused spare flop is left")
+        spare = min(flops, key=lambda s: (abs(SPARES[s][2] - centre[0]) + abs(SPARES[s][3] - centre[1]), s))
+        flops.remove(spare)
+        SPARE_ALIAS[spare] = name
+        SPARE_ALIAS_REVERSE[name] = spare
+        print(f"eco-netlist: register {name} takes {spare}, "
+              f"{abs(SPARES[spare][2] - centre[0]) + abs(SPARES[spare][3] - centre[1]):.1f} um from the drivers of its inputs")
+    renamed = []
+    for operation in operations:
+        if operation[0] == "register":
+            spare = SPARE_ALIAS_REVERSE[operation[1]]
+            renamed.append(("spare", spare, SPARES[spare][0]))
+            created.pop(operation[1], None)
+            created[spare] = SPARES[spare][0]
+            continue
+        if operation[0] in ("connect", "reconnect", "clock") and operation[1] in SPARE_ALIAS_REVERSE:
+            operation = (("connect" if operation[0] == "reconnect" else operation[0]), SPARE_ALIAS_REVERSE[operation[1]]) + operation[2:]
+        renamed.append(operation)
+    operations = renamed
+
+
+if args.spares:
+    if not args.locations:
+        sys.exit("eco-netlist: FAIL, --spares needs --locations")
+    map_registers()
+    map_to_spares()
+    for name in SPARE_ALIAS:
+        for operation in operations:
+            if operation[0] == "connect" and operation[1] == name and operation[2] == "Q":
+                SPARE_USE[name] = operation[3][0]
 
 # Apply the patch to a copy of the start netlist, and prove it equal to the patched synthesis at every input
 patched = Netlist.__new__(Netlist)
@@ -463,17 +1044,31 @@ patched.masters = masters
 patched.functions = functions
 patched.instances = {name: (cell, dict(pins)) for name, (cell, pins) in start.instances.items()}
 for operation in operations:
-    if operation[0] in ("cell", "register"):
-        patched.instances[operation[1]] = (operation[2], {})
+    name = SPARE_ALIAS.get(operation[1], operation[1])
+    if operation[0] in ("cell", "register", "spare"):
+        patched.instances[name] = (operation[2], {})
     elif operation[0] in ("connect", "reconnect", "clock"):
-        patched.instances[operation[1]][1][operation[2]] = operation[3][0]
+        patched.instances[name][1][operation[2]] = operation[3][0]
 patched.driver = {}
 for name, (cell, pins) in patched.instances.items():
     for pin, net in pins.items():
         if masters[cell].get(pin) == "output":
             patched.driver[net] = (name, pin)
 patched.values = {}
-if prove(patched, synth, endpoints(patched, synth), "patched") is not None:
+example = prove(patched, synth, endpoints(patched, synth), "patched")
+if example is not None and args.spares and len(EXAMPLES) < 20:
+    # Try again with the counterexample, since a function read from simulation can miss a rare case
+    path = os.path.join(args.work, "examples.json")
+    with open(path, "w") as stream:
+        json.dump([[[list(key), value] for key, value in old.items()] for old in EXAMPLES + [example]], stream)
+    print(f"eco-netlist: the patched netlist differs, trying again with {len(EXAMPLES) + 1} counterexamples")
+    sys.stdout.flush()
+    arguments = sys.argv
+    if "--examples" in sys.argv:
+        index = sys.argv.index("--examples")
+        arguments = sys.argv[:index] + sys.argv[index + 2:]
+    os.execv(sys.executable, [sys.executable] + arguments + ["--examples", path])
+if example is not None:
     sys.exit(f"eco-netlist: FAIL, the patched netlist differs from the patched synthesis, see {args.work}/patched.log")
 print("eco-netlist: the patched netlist is proved equal to the patched synthesis at every register input and output")
 
@@ -484,10 +1079,13 @@ def braced(names):
 
 with open(args.out, "w") as stream:
     stream.write("# Generated by flow/eco_netlist.py from the patched synthesis; do not edit\n")
-    for operation in operations:
+    creations = [operation for operation in operations if operation[0] in ("spare", "net")] if args.spares else []
+    for operation in creations + [operation for operation in operations if operation not in creations]:
         kind = operation[0]
-        if kind in ("cell", "register"):
+        if kind in ("cell", "register", "spare"):
             stream.write(f"eco_{kind} {{{operation[1]}}} {operation[2]}\n")
+        elif kind == "connect" and operation[1] in SPARES:
+            stream.write(f"eco_reconnect {{{operation[1]}}} {operation[2]} {braced(operation[3])}\n")
         elif kind == "net":
             stream.write(f"eco_net {{{operation[1]}}}\n")
         elif kind == "clock":
@@ -500,7 +1098,17 @@ with open(args.report, "w") as stream:
     stream.write(f"changed inputs: {len(changed)}\n")
     stream.writelines(f"  {label}\n" for label, _, _ in changed)
     stream.write(f"counterexamples added to the simulation: {len(EXAMPLES)}\n")
-    stream.write(f"new cells: {len(created)}\n")
-    stream.writelines(f"  {name} {cell}\n" for name, cell in sorted(created.items()))
-print(f"eco-netlist: {len(new_registers)} new registers, {len(changed)} changed inputs, {len(created)} new cells")
+    if args.spares:
+        stream.write(f"spares used: {len(SPARE_USE)}\n")
+        stream.writelines(f"  {name} {SPARES[name][0]} drives {net}\n" for name, net in sorted(SPARE_USE.items()))
+        stream.writelines(f"  {name} stands for {register}\n" for name, register in sorted(SPARE_ALIAS.items()))
+    else:
+        stream.write(f"new cells: {len(created)}\n")
+        stream.writelines(f"  {name} {cell}\n" for name, cell in sorted(created.items()))
+if args.spares:
+    with open(os.path.splitext(args.out)[0] + "_spares.txt", "w") as stream:
+        stream.write("# Generated by flow/eco_netlist.py: each used spare and the net it drives\n")
+        stream.writelines(f"{name} {net}\n" for name, net in sorted(SPARE_USE.items()))
+print(f"eco-netlist: {len(new_registers)} new registers, {len(changed)} changed inputs, "
+      f"{len(SPARE_USE) if args.spares else len(created)} {'spares used' if args.spares else 'new cells'}")
 print(f"eco-netlist: wrote {args.out} and {args.report}")
