@@ -735,8 +735,15 @@ from the DEF, as in the spare stage. A round that leaves a router marker
 routes the held nets named in the marker again in the next round, up to
 three rounds. Antennas on the changed nets are mended on the global routes
 by jumpers to a higher layer, with a ratio margin of 30%, before detailed
-routing. A violation that the jumpers leave is reported and left to
-sign-off's antenna check. TopVia1, TopMetal1, TopVia2 and
+routing. Jumpers alone did not serve: the lane's ``slip_direction[1]`` input
+came out at a ratio of 225.75 against 200 on Metal3, since the detailed route
+ran on Metal3 where the global route did not. A new net that runs over
+200 um to a single load therefore takes the nearest unused spare ``buf_8``
+within 120 um of that load, whose larger input takes the long wire. A net
+that still breaks a rule after routing goes first in a second pass of the
+whole stage, with a reach of 150 um, and the stage stops if a violation is
+left after that pass. This departs from wiring-only antenna repair, since
+the buffer also mends the slow edge of an X1 spare on a long wire. TopVia1, TopMetal1, TopVia2 and
 TopMetal2 are held at both levels. Metal fill is written again from the new
 wiring, and only the layers that the fix changes can change. Active and
 poly fill depend on the cell outlines alone and stay as released.

@@ -31,16 +31,23 @@ METAL_LAYERS := Metal1-Metal5
 
 # The fix's stage of each level, on the spare database of release 1.2
 # Usage: $(call metal_stage,ENVIRONMENT,LEVEL_DIR,SPARE_DIR)
-# A round whose routing leaves a marker routes the held nets beside it again in the next.
+# A round whose routing leaves a marker routes the held nets beside it again in the next. A pass that
+# leaves an antenna violation is run again with the net's load buffered first.
 define metal_stage
-	@$(1) RELEASE_DIR=$(3) $(RUN) metal $(2)/logs/metal.log $(BACKEND_OPENROAD) flow/metal.tcl
-	@rm -f $(2)/metal_nets_extra.txt
-	@for round in 1 2 3; do \
-	  if $(1) METAL_LAYERS=$(METAL_LAYERS) $(RUN) metal $(2)/logs/metal_route_$$round.log $(BACKEND_OPENROAD) flow/metal_route.tcl; then break; fi; \
-	  if [ $$round -eq 3 ] || [ ! -s $(2)/metal_nets_extra.txt ]; then echo "metal: markers remain after round $$round"; exit 1; fi; \
-	  sort -u $(2)/metal_nets.txt $(2)/metal_nets_extra.txt -o $(2)/metal_nets.txt; \
+	@rm -f $(2)/metal_antenna_nets.txt
+	@for pass in 1 2; do \
+	  $(1) RELEASE_DIR=$(3) $(RUN) metal $(2)/logs/metal_$$pass.log $(BACKEND_OPENROAD) flow/metal.tcl || exit 1; \
+	  rm -f $(2)/metal_nets_extra.txt; \
+	  for round in 1 2 3; do \
+	    if $(1) METAL_LAYERS=$(METAL_LAYERS) $(RUN) metal $(2)/logs/metal_route_$$pass$$round.log $(BACKEND_OPENROAD) flow/metal_route.tcl; then break; fi; \
+	    if [ $$round -eq 3 ] || [ ! -s $(2)/metal_nets_extra.txt ]; then echo "metal: markers remain after round $$round"; exit 1; fi; \
+	    sort -u $(2)/metal_nets.txt $(2)/metal_nets_extra.txt -o $(2)/metal_nets.txt; \
+	  done; \
+	  $(1) $(RUN) metal $(2)/logs/metal_import_$$pass.log $(BACKEND_OPENROAD) flow/metal_import.tcl || exit 1; \
+	  if [ ! -s $(2)/metal_antennas_left.txt ]; then break; fi; \
+	  if [ $$pass -eq 2 ]; then echo "metal: antenna violations remain after pass 2"; exit 1; fi; \
+	  cp $(2)/metal_antennas_left.txt $(2)/metal_antenna_nets.txt; \
 	done
-	@$(1) $(RUN) metal $(2)/logs/metal_import.log $(BACKEND_OPENROAD) flow/metal_import.tcl
 endef
 
 $(LANE)/metal.stamp: $(LANE)/synth.v FORCE

@@ -59,7 +59,7 @@ close $stream
 set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 exec python3 $::env(FLOW_DIR)/eco_netlist.py --start $out/eco/start.v --synth $out/synth.v \
   --masters $out/eco/masters.txt --liberty $liberty --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 \
-  --inserted-port scan_out* --inserted-pin u_lane*/scan_in* --spares $release/views/spares.csv \
+  --inserted-port scan_out* --inserted-pin u_lane*/scan_in* --spares $release/views/spares.csv --prefix fix \
   --locations $out/eco/locations.txt --work $out/eco/proofs \
   --out $out/eco/edits.tcl --report $out/reports/eco_netlist.txt >@ stdout 2>@ stderr
 
@@ -505,6 +505,60 @@ for {set round 0} {$round < 8} {incr round} {
   puts [format "metal: %s setup %.3f ns, %s buffers %s (%.0f um)" {*}$worst $spare [$net getName] $length]
 }
 puts "metal: $buffers spare buffers for setup"
+
+# Buffer each new net that runs over 200 um to a single load, near the load, since an X1 spare gives it a slow
+# edge and the gate at its end an antenna ratio that a jumper may not mend (225 against 200 on the lane).
+# The buffer's larger input takes the long wire, and at most 120 um are left to the load.
+# A net whose antenna the last pass left goes first, and may take a buffer up to 150 um away.
+set antenna_nets {}
+if {[file exists $out/metal_antenna_nets.txt]} {
+  set stream [open $out/metal_antenna_nets.txt]
+  set antenna_nets [split [string trim [read $stream]]]
+  close $stream
+}
+set long_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set driver [$net getFirstOutput]
+  if {[dict exists $pins_before $name] || [string match *_X $name] || $driver eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] == 1 && [net_length $net] > 200} {
+    lappend long_nets [list [expr {$name in $antenna_nets}] [net_length $net] $name]
+  }
+}
+set split 0
+foreach entry [lsort -integer -decreasing -index 0 [lsort -real -decreasing -index 1 $long_nets]] {
+  lassign $entry first length name
+  set net [find_net $name]
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set load [[lindex $loads 0] getInst]
+  set spare [nearest_spare buf $load]
+  set reach [expr {$first ? 150 : 120}]
+  if {[point_distance [centre_of $spare] [centre_of [$load getName]]] > $reach * $dbu} {
+    puts [format "metal: no spare buffer within %d um of %s, the load of %s (%.0f um)" $reach [$load getName] $name $length]
+    continue
+  }
+  set buffer [find_inst $spare]
+  $buffer setDoNotTouch 0
+  set old [[$buffer findITerm A] getNet]
+  if {$old ne "NULL"} {
+    lappend reconnected [$old getName]
+    $old setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+  }
+  set buffered [odb::dbNet_create $block "${spare}_X"]
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  dict set used $spare {}
+  incr split
+  puts [format "metal: %s buffers %s (%.0f um) at its load %s" $spare $name [net_length $net] [$load getName]]
+}
+puts "metal: $split long new nets buffered at their loads"
 
 # Report the changed inputs' slack, an estimate until the layout is extracted
 set stream [open $out/reports/metal_slack.txt w]

@@ -113,10 +113,17 @@ dict for {plain name} $wanted {
 }
 puts "metal: wiring of $nets nets copied"
 
-# Report the antenna violations that the routing session's jumpers left
+# Note the nets whose antennas the routing session's jumpers left, for the next pass
+set stream [open $out/metal_antennas_left.txt w]
 if {[check_antennas -report_file $out/reports/metal_antennas.rpt]} {
-  puts "metal: antenna violations remain, see $out/reports/metal_antennas.rpt"
+  set report [open $out/reports/metal_antennas.rpt]
+  foreach {match name} [regexp -all -inline -line {^Net: (\S+)} [read $report]] {
+    puts $stream $name
+    puts "metal: antenna violation left on $name"
+  }
+  close $report
 }
+close $stream
 
 write_db $out/metal.odb
 puts "metal: wrote $out/metal.odb"
