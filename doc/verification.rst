@@ -441,6 +441,593 @@ seeds 1 to 5, and 20, 20, 20, 18 and 18 of 20. Open:
   of the 32 accumulators reach their target (32 of 32 on this design). It
   would pass with a weaker test if that count fell.
 
+Release 1.2.1: release 1.2's open mutant gaps
+---------------------------------------------
+
+Release 1.2.1 closes the two mutant gaps that release 1.2 left open, the
+lane's reset mux select stuck at 0 (seed 4) and the nine kinds of top
+survivors of seeds 4 and 5. Four of the ten kinds are now caught by a run,
+three are proved unobservable and three are left with a written reason. The
+RTL is not changed for any of them.
+
+The bench changes are the patch ``eco/metal/gaps_bench.patch``. Three
+sequences live in a file of their own (``tb/keatite_scu_reset_checks.svh``)
+and run inside existing runs, so the bench still has 12 runs. The proofs are
+the patch ``eco/metal/verif.patch``, which adds three proofs to
+``verif/mutants`` and to the list that ``verif/mutants/run_proofs.sh`` runs.
+The benches of releases 1.0.1 and 1.1 do not change, so their own draws still
+leave these mutants alive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Sequence
+     - Run
+     - What it checks
+   * - Core reset early in a cycle
+     - ``reset_core``
+     - With every pin failing, ``rst_n`` falls 1 ns after a rising edge of
+       ``clk``. ``capture_fail`` must read 0 at the falling edge that
+       follows, before any clock edge, since every internal reset is
+       asserted asynchronously.
+   * - Capture after a reset in test mode
+     - ``scan``
+     - After the core reset in ``test_mode``, five capture sequences with no
+       ``scan_clk`` edge (``scan_en`` raised and lowered alone). A second
+       model, whose internal resets follow the pin, steps each branch at the
+       pulses that the controller gives after the reset and at both capture
+       pulses. Every output must equal the model's after each capture pulse.
+   * - Lane trace reads at spread starts
+     - ``trace``
+     - After a freeze, two words of each of the six newest entries of every
+       lane are read, with 0 to 5 idle ``pclk`` cycles before each read, so
+       that the lane requests land in both pair parities.
+
+Back-to-back reads keep one distance in ``clk`` cycles (eight ``clk`` cycles
+are three ``pclk`` cycles), so the released ``trace`` run sent every lane 2
+request in the same pair parity. The capture check takes the pulses after a
+reset in ``test_mode`` from the controller's reset values. Every gate opens in
+reset, as in func, and the gates close in sequence order after the release, so
+lanes 3 and 2 take one pulse, the top two, lane 1 three and lane 0 four. The
+specification does not state these pulses, and a design that closes its gates
+otherwise fails ``scan``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 40 22
+
+   * - Survivor
+     - Kind
+     - What now covers it
+     - Run or command that showed it
+   * - Lane ``scu_reset_mux`` select stuck at 0 (seed 4, both designs)
+     - run
+     - The ``scan`` run. The first pulse after the reset in test mode only
+       loads the lane's reset input register, so the lanes lag the model by
+       one pulse. At capture pulse 2 lanes 0 and 1 show 0 where the model
+       holds ``0c880c80``.
+     - lane draw, seed 4, caught by ``test=scan``
+   * - Clock switch ``apb_enable_seen_stage1`` inverted (seeds 4 and 5)
+     - reason
+     - Equivalent in func. Its only reader is the core side's enable,
+       ``select_core && !apb_enable_seen``, and ``select_core`` is
+       ``test_mode``, which is 0 in func. In test mode the mutant keeps the
+       top branch from the APB side. That branch pulses only in shift and
+       capture, after which the APB side holds chain data until ``presetn``
+       and no transfer may start, so the ports can't show the missing pulses
+       on the RTL. On the netlists the scan shift simulation holds the APB
+       side on the top branch through shift and capture.
+     - top draws, seeds 4 and 5, survivor
+   * - Loop trace ``read_pending`` never reset (seed 4)
+     - reason
+     - Not observable with the specified clock and reset length. A read
+       left pending by the reset is issued again when the writers' parity
+       first turns odd, and its answer comes in the cycle after edge 6
+       (edges as in the specification's Resets). The bridge takes an answer
+       only while it is busy. A new request needs the ready status, which
+       rises after edge 4, through the ``pclk`` synchronizer and then its
+       own request through the ``clk`` one, so the bridge is busy from edge
+       7 at the earliest. A transfer in flight when the reset came has
+       already ended with PSLVERR, since a 20 ns ``pclk`` sees a reset of
+       32 cycles. This is not proved, because the proofs give the APB side a
+       clock of any speed.
+     - top draw, seed 4, survivor
+   * - Even loop trace SRAM ``~write`` stuck at 1 (seed 4)
+     - reason
+     - Equivalent. Each write also reads the written word through, which
+       changes only ``A_DOUT``. The output is taken only with
+       ``trace_valid``, in the cycle after a read of that SRAM, and each
+       SRAM is read only in the other's write cycle, so no write comes
+       between a read and its use.
+     - top draw, seed 4, survivor
+   * - APB slave ``!requesting`` stuck at 1 in ``local_answer`` (seed 4)
+     - proof
+     - Proof ``slave_requesting``. A core request is in flight only within
+       the transfer that started it, for a core address and before
+       ``pready``. The extra answer then needs a core in reset seen idle,
+       where the request aborts with the same answer. The proof takes APB
+       transfers as the protocol has them (``psel``, address, direction and
+       data held until ``pready``).
+     - ``verif/mutants/run_proofs.sh OUT slave_requesting``, PASS
+   * - Phase fan-out ``corridor_reset`` never reset (seed 4, two draws)
+     - run
+     - The ``reset_core`` run. The lanes enter reset one edge late and keep
+       their fail flags until the next rising edge, ``capture_fail``
+       ``ff000000`` and ``00ff0000`` in the two draws where the model
+       holds 0.
+     - top draw, seed 4, caught by ``test=reset_core``
+   * - Strobe ``previous_last`` never reset (seed 5)
+     - proof
+     - Proof ``strobe_previous_last``. The register loads the last sample
+       of the reset strobe word, 0, at the first edge of any reset, and its
+       only reader is held in reset until then.
+     - ``verif/mutants/run_proofs.sh OUT strobe_previous_last``, PASS
+   * - Lane 2 trace ``!odd`` stuck at 1 in ``read_issue`` (seed 5)
+     - run
+     - The ``trace`` run. A request in an odd cycle first reads the word at
+       the write pointer, and the read of ``0xD0D8`` returns ``40299dbc``
+       where the model holds ``4f82393b``.
+     - top draw, seed 5, caught by ``test=trace``
+   * - Scan controller ``settle_count == 8`` stuck at 0 (seed 5)
+     - run
+     - The ``scan`` run. Each capture gives one pulse instead of two, so
+       every branch lags the model from capture pulse 2 on.
+     - top draw, seed 5, caught by ``test=scan``
+   * - Window search case ``QUIET`` stuck at 0 for ``best_start`` (seed 5)
+     - proof
+     - Proof ``search_best_start``. ``best_length`` is still cleared, so the
+       first run counted in the scan always writes ``best_start``. Until then
+       only ``load_phase`` follows it, which the loop filter takes only with
+       ``load``. The proof compares ``load_phase`` whenever ``load`` is 1.
+     - ``verif/mutants/run_proofs.sh OUT search_best_start``, PASS
+
+Each draw was run with ``signoff run CONFIG --only mutants --seed N``, its
+own ``--out``, and ``-D eco_src`` pointing at a copy made by
+``flow/eco_source.py`` from ``eco/*.patch``, once alone and once with the
+bench changes of ``eco/metal/gaps_bench.patch`` and the proofs of
+``eco/metal/verif.patch`` on top (caught of 30, and of 20 in control logic).
+The patch itself is written against ``eco/metal/bench.patch``, which it
+follows in name order, so it no longer applies to release 1.1 alone.
+
+=====  ====  ===========  ===========  ===========  ===========  ==========================================
+Level  Seed  All before   All after    Control      Control      Survivors after
+                                       before       after
+=====  ====  ===========  ===========  ===========  ===========  ==========================================
+lane   4     29           30           19           19           ``request_valid`` never reset (``lane92``)
+top    4     27           27           17           19           clock switch, ``read_pending``, SRAM
+                                                                 ``~write`` (reasons), ``!requesting``
+                                                                 (``slave_requesting``)
+top    5     28           28           17           19           clock switch (reason), ``previous_last``
+                                                                 and ``best_start`` (proofs)
+=====  ====  ===========  ===========  ===========  ===========  ==========================================
+
+The lane figures include the lane bench. By the unit's bench alone the lane
+catches 30 of 30 and 18 of 20 with seed 4, where it caught 29 and 18 before.
+Top seed 5 counts one more mutant as proved equivalent by sign-off in both
+runs. The draw without a seed is unchanged with the new sequences, top 28 of
+30 and 20 of 20, lane 29 of 30 and 20 of 20. With the new sequences
+``signoff run signoff/scu_eco.toml --only design,bench,coverage`` passes on
+the copy, with all 12 runs, 100% of lines and branches, 17.067 Gb/s and a
+phase latency of 7 cycles.
+
+``flow/eco_source.py`` applies ``eco/*.patch`` and every patch in
+``eco/metal`` in name order (bench, gaps_bench, lane_bench, rtl, verif)
+without offset or fuzz. All 11 proofs pass on that copy, and the three new
+ones also pass on the RTL of release 1.0.1. Each new proof was run once with
+an observable mutant given as ``MUTANT_FILE`` and failed. The three mutants
+load strobe bit 14 into ``previous_last``, keep ``best_length`` as well as
+``best_start``, and give a local answer for a ready core. On that copy ``scan``, ``reset_core`` and
+``trace`` pass with the new sequences. Only ``search`` fails there, on the
+abandoned search check of ``eco/metal/bench.patch`` (``APB read 0020
+returns 00001080, the model holds 00000f80``), which the new sequences do
+not touch.
+
+Still open:
+
+* The clock switch, ``read_pending`` and SRAM ``~write`` survivors rest on
+  the reasons above, not on a run or a proof.
+* No draw could run on the release 1.2.1 design itself. Its ``search`` run
+  fails with no mutant on, so sign-off's mutants check stops before the
+  draw. The draws ran on release 1.1 with the new sequences.
+* The new sequences have not run on a netlist. On a stitched netlist the
+  capture pulses after the reset should see no chain data, since no shift
+  comes between the reset and them, but no gate-level run has shown it.
+* The failing proof inputs were run from a working folder and are not in
+  ``tests/cases``, so ``make eco-mutant-proofs-selftest`` does not repeat them.
+
+Release 1.2.1: slip mask, restart flag and revision
+---------------------------------------------------
+
+Release 1.2.1 makes the fail mask leave out the slips of a masked pin, adds
+the restart flag ``SEARCH_STATUS`` [3] and gives ``ID`` [11:8] the revision 1
+(*Keatite-SCU interface*, Slip mask, Search restart flag and Revision). The
+model carries all three changes. The bench and the lane bench test them on the
+copy that the patches of release 1.1 and of ``eco/metal`` give, in name order
+(``flow/eco_source.py``). The changes to the model and the bench are
+``eco/metal/bench.patch``, and those to the lane bench
+``eco/metal/lane_bench.patch``. ``eco/metal/gaps_bench.patch`` follows the
+bench patch unchanged in content, with its line numbers moved to match.
+
+The bench keeps its 12 runs. The slip mask sequence ends the ``slip`` run and
+the restart flag sequence ends the ``search`` run. Every ``ID`` read in every
+run is compared with 0x4B530101, or with 0x4B530100 while the core is in
+reset. The lane bench runs its slip mask sequence after the fail mask
+sequence, in its one run (``+test=fail_mask``). It has no test name of its
+own, so the lane configuration needs no more plusargs for it.
+
+How the model follows the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A slip is declared with the mask that the lane's ``capture_fail`` shows at
+  that edge. At a mask write the model switches the slip mask at the first
+  word whose fail flags show the new mask, so a slipping pin that fails in
+  every word also holds the slip mask to the fail mask's edge at the unit's
+  ports. The trace hypotheses are not stepped again at that edge, so the runs
+  keep ``CTRL.freeze_slip`` off while a slip meets a mask switch.
+* The ports don't show the cycle of a search's load. A start near the load
+  may find the search busy, in its last cycle or finished, so the model keeps
+  all three cases. A start in the last cycle of a search that found a window
+  leaves the status as a start while busy does (flag 1, ``done`` and
+  ``failed`` 0, result fields kept), and loads ``PHASE`` with that window's
+  phase as the finished search would. The model drops the cases that a read
+  disagrees with. ``SEARCH_STATUS`` tells a finished search from the other
+  two by its flag, and ``PHASE`` tells the last cycle from an earlier start.
+  Tracking is off and the data pins are quiet while more than one case is
+  open.
+* The flag keeps its value until the next start or core reset, also after the
+  restarted search finishes or fails.
+
+Slip mask
+~~~~~~~~~
+
+The lane bench now also models slip scoring. It captures the same word in
+every cycle (samples ff00 on every pin, tracking off, so every pin captures
+two ones beside two zeros) and shifts the expected word of a pin by one bit
+for each word of a run. It compares ``evt_slip`` in every cycle and
+``SLIP_STATUS`` at every read with its own reference.
+
+==========================================  ===========================================  ============================================
+Case (interface, Slip mask)                 Lane bench                                   Bench run ``slip`` (unit ports)
+==========================================  ===========================================  ============================================
+Mask write, slip reported at ``E+1``        pins 2, 7 and 0: reported, ``evt_slip``      not seen at the ports
+                                            after ``E+1`` alone, direction written
+Mask write, slip reported at ``E+2``        pins 2, 7 and 0: masked, no ``evt_slip``,    not seen at the ports
+                                            direction kept
+Write that clears a mask bit                04 to 00 and ff to fe: masked at ``E+1``,    lane 3 pins 0 to 3 unmasked while they
+                                            reported at ``E+2``                          slip in every word report again
+Masked and unmasked pins at one edge        pins 5 and 6: only pin 6's bits, and         lanes 1 and 2 with ``freeze_slip``:
+                                            ``evt_slip``                                 ``SLIP_STATUS`` 0x0FF0 and 0xFF00,
+                                                                                         ``TRACE_STATUS`` [19:16] 0010
+Mask write while ``SLIP_STATUS`` is set     pins 3 and 4 keep their bits                 lane 3 pins 0 to 3 keep seen and
+                                                                                         direction, W1C clears them
+W1C on a masked pin slipping in that cycle  W1C of pins 3 and 4 at the edge of their     W1C while lane 3 pins 0 to 4 slip in
+                                            slips: masked pin 3 cleared, pin 4 kept      every word: 0x10 after it
+Masked pin unmasked during a run            pin 1, ``SLIP_RUN`` 4: unmasked in word 2,   lane 2 pin 0, ``SLIP_RUN`` 40, unmasked
+                                            reports at the run's end. Unmasked at its    in word 14 of 45: reported. Pin 1,
+                                            masked slip, reports 4 words later           ``SLIP_RUN`` 30, unmasked in word 43 of
+                                                                                         59, after its masked slip: not reported
+``freeze_slip`` with only masked slips      \-                                           lanes 1 and 2 masked: not triggered
+Mask written after a slip has triggered     \-                                           lane 1 pin 0, ``POST_TRIGGER`` 150:
+                                                                                         frozen with lane bits 0010
+``LANE_CTRL.slip`` at 0                     no ``evt_slip`` and no status bit, pins      lane 0 with pins 0 to 3 masked: no slip
+                                            0 to 3 masked
+==========================================  ===========================================  ============================================
+
+The fail mask sequence of the ``apb`` run now expects no ``SLIP_STATUS`` bit
+from lane 2 pin 3, which it masks and slips. The edges ``E+1`` and ``E+2``
+rest on the lane bench, which sign-off leaves out at a release: the bench
+passes a lane whose slip mask acts one edge late (see below).
+
+Search restart flag
+~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==============================================================
+Case (interface, Search restart flag)      What the ``search`` run checks
+=========================================  ==============================================================
+Start while ``busy`` is 1                  flag 1 with ``busy``, after the released restart case and in
+                                           a sequence of its own, then ``done`` or ``failed`` with the
+                                           flag still 1
+Start while ``busy`` is 0                  flag 0 after a finished and after a failed search
+Start in the last cycle of a search        a start moved one ``clk`` edge at a time against the end of a
+                                           search (16 transitions, ``SEARCH_COUNT`` 16), first in steps
+                                           of 8, then of 1, until the latest start that abandons it.
+                                           There ``busy`` is 1, ``done`` and ``failed`` are 0, the result
+                                           fields are unchanged, the flag is 1 and ``PHASE`` holds the
+                                           phase of the window that the search found. One edge earlier
+                                           the flag is 1 and ``PHASE`` is unchanged. One edge later the
+                                           result is loaded and the flag is 0
+``SEARCH_CTRL`` write with bit 0 at 0      0xFFFFFFFE and 0 with the flag at 0 and at 1, busy and idle.
+                                           The flag and ``SEARCH_TOTAL`` stay
+Read while a search runs                   the flag of the start that began it, busy
+Core reset                                 ``SEARCH_STATUS`` 0 after ``rst_n`` with a restarted search
+                                           running. ``presetn`` alone keeps the flag at 1
+=========================================  ==============================================================
+
+Besides the model's comparison, the sweep checks on its own that only the
+start in the last cycle loads ``PHASE``, and that it does. In the ``search``
+run of ``signoff run signoff/scu_metal.toml -D eco_src=COPY --only bench``
+these starts give:
+
+=====  ==========================  ===========================================
+Lead   ``SEARCH_STATUS``           Outcome
+=====  ==========================  ===========================================
+29     0x00030F31                  the search finished first, flag 0, phase
+                                   15 loaded
+30     0x00030F39                  abandoned in its last cycle, flag 1,
+                                   ``PHASE`` loaded from 0x0F80 to 0x1080
+31     0x00030F39                  abandoned one edge earlier, flag 1,
+                                   ``PHASE`` unchanged
+=====  ==========================  ===========================================
+
+The bench before the correction of the interface's table expected no load at
+lead 30, and its ``search`` run failed there on the same RTL with ``APB read
+0020 returns 00001080, the model holds 00000f80``.
+
+Revision
+~~~~~~~~
+
+The bench compares bits 31:1 of every ``ID`` read with 0x4B530100. The
+``apb`` run reads 0x4B530101 as the reset value and after a write. The
+``reset_core`` run reads 0x4B530100 with ``rst_n`` held low and 0x4B530101
+after it. The ``reset_both`` and ``scan`` runs read ``ID`` after both resets.
+
+Failures on bad designs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bad design is a scratch copy of the patched sources with one edit of the
+RTL, and none of them is committed. The first seven rows ran with the bench
+before the correction of the last-cycle case, which each of them also failed
+in ``search`` at lead 30, so those rows give the runs that fail besides it.
+They have not been run again with the corrected bench. The last two rows ran
+with the bench of this release, and each fails only the run named.
+
+===========================================  ==================================  ======================================================
+Bad design                                   Bench that fails, and runs          First error
+===========================================  ==================================  ======================================================
+Slip mask one edge late (the mask            lane bench                          ``evt_slip 1, expected 0`` at the ``E+2`` edge of pin 2
+registered again in ``slip_detect``)
+Slip mask one edge late                      bench: none                         the unit's ports don't show the edge
+Slip mask missing (slips declared as in      bench: ``slip``, ``apb``            lane 1 ``SLIP_STATUS`` 0x000000FF, model
+release 1.1)                                                                     0x00000FF0
+``SEARCH_STATUS`` [3] stuck at 0             bench: ``search``                   ``SEARCH_STATUS`` 0x00061C01 after a restart,
+                                                                                 model 0x00061C09
+``SEARCH_STATUS`` [3] reads 1                bench: ``search``, ``reset_core``,  ``SEARCH_STATUS`` 0x00000009 after a start while
+                                             ``apb``, ``scan``, ``random``       idle, model 0x00000001
+``ID`` revision 0                            bench: ``reset_core``,              ``ID reads 4b530000, core ready 0``
+                                             ``reset_both``, ``apb``, ``scan``
+RTL of release 1.1, with this bench          bench: ``search``, ``slip``,        ``ID reads 4b530000, core ready 0``; the lane bench
+                                             ``reset_core``, ``reset_both``,     fails with ``evt_slip 1, expected 0``
+                                             ``apb``, ``scan``; lane bench
+No phase load in the cycle of a start        bench: ``search``                   ``lead 30: the start in the last cycle``
+(``load`` of the window search held off                                          ``left PHASE unloaded``. The model alone accepts
+by ``start``)                                                                    it, as a start while busy
+Tracker votes kept while tracking is off,    bench: ``deskew``                   ``APB read 8040 returns 00000019,``
+cleared only by a step                                                           ``the model holds 00000018``
+===========================================  ==================================  ======================================================
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Every figure here comes from a copy that ``flow/eco_source.py`` made from
+``eco/*.patch`` and ``eco/metal/*.patch``, given as ``-D eco_src=COPY``, with
+its own ``--out`` for each run. On that copy ``signoff run
+signoff/scu_metal.toml --only design,bench,coverage`` passes with all 12 runs,
+17.067 Gb/s and a phase latency of 7 cycles, and ``signoff run
+signoff/lane_metal.toml --only bench,coverage`` passes with the lane bench's
+run. The mutant draws ran with ``--only mutants``, once without ``--seed`` for
+sign-off's own draw and once with ``--seed 6``, at both levels. The lane's
+figures include the lane bench. After the draws four comments of the runs
+were reworded and one line was wrapped, and ``--only design,bench`` at the
+top and ``--only bench`` at the lane level were run again on the final copy
+and pass.
+
+=====  ==================  =======================  ========================
+Level  Coverage            Lines                    Branches
+=====  ==================  =======================  ========================
+lane   bench and lane      100% (266 of 266)        100% (119 of 119)
+       bench
+top    bench               100% (747 of 747)        100% (294 of 294)
+=====  ==================  =======================  ========================
+
+Four sequences were added to the bench for the survivors of the first draws,
+inside existing runs, so it still has 12 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Sequence
+     - Run
+     - What it checks
+   * - Pins 0 and 4 drift to the top end
+     - ``deskew``
+     - Pin 4 of every lane drifts with pin 0 from the centre to the top of
+       the window, so its offset steps through 43 to 47. Lane 0 pin 4 must
+       reach at least ``W`` - 3, as pin 0 must.
+   * - Window ends and held votes
+     - ``deskew``
+     - With tracking off, random samples are captured for 100 cycles with
+       every offset at ``W`` - 1 and ``PHASE`` 31, with every offset at 0
+       and ``PHASE`` 0, and with pin q at offset q and ``PHASE`` 6, so that
+       the spans reach both ends of the window and the oldest word. Then
+       every accumulator holds votes under a threshold of 127 as tracking
+       is turned off and on again with quiet pins, and the threshold falls
+       to 1. No offset may step, since turning tracking off clears the
+       votes.
+   * - Wide run met first in the second lap
+     - ``search``
+     - Strobe word 0x0A08 leaves a quiet run of 6 across bins 13 to 2 and a
+       run of 4 at bins 5 to 8. The second lap of the scan meets the wider
+       run before the narrower one, which must not replace it. Centre 15,
+       run length 6.
+   * - Rearm against a single fail
+     - ``trace``
+     - Lane 0 triggers and is rearmed, then a rearm is written while armed
+       with one fail of lane 3 one edge later each time. Each fail must show
+       lane 3 in ``TRACE_STATUS`` [23:20], except one that meets the rearm
+       and is lost, which leaves lane 0 and ``triggered`` at 0. In the run
+       this is lead 1.
+
+The scores before are from the bench with only the last-cycle correction,
+and those after from the bench with the four sequences. Both are sign-off's,
+caught of 30 and of 20 in control logic.
+
+=====  ====  ===========  ===========  ===========  ===========
+Level  Seed  All before   All after    Control      Control
+                                       before       after
+=====  ====  ===========  ===========  ===========  ===========
+lane   own   29           29           20           20
+lane   6     27           29           19           19
+top    own   28           28           20           20
+top    6     23           26           17           18
+=====  ====  ===========  ===========  ===========  ===========
+
+By the unit's bench alone the lane catches 29 of 30 and 20 of 20 with
+sign-off's draw, and 28 of 30 and 19 of 20 with seed 6 (26 and 19 before).
+Every draw now passes the bars of 85% and 70%, the top's seed 6 with 26 of 30
+(86.7%). No mutant of the three changes survives. The survivors and what
+covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 10 50
+
+   * - Survivor
+     - Draw
+     - Kind
+     - What covers it
+   * - Lane ``request_addr[9]`` stuck at 0 in the ``OFFSET_LIMIT`` decode
+     - lane, own
+     - proof
+     - Proof ``lane16``, as in Surviving mutants.
+   * - Bridge ``!acknowledge`` stuck at 1 at the answer gate, and strobe
+       ``transitions`` never reset
+     - top, own
+     - proof
+     - Proofs ``scu12`` and ``scu23``, as in Surviving mutants.
+   * - Tracker ``at_limit`` with offset bit 2 stuck at 1 (pin 4)
+     - lane, 6
+     - run
+     - ``deskew``. Pin 4 stops at 43 as it drifts up and sets its limit bit,
+       and its captured bits differ from the model's (``pin4 9/5``).
+   * - Select stage 0 input 90 inverted (pin 5)
+     - lane, 6
+     - run
+     - ``deskew``. Input 90 reaches the span only at base 78, offset 47 at
+       ``PHASE`` 31, where it is captured bit 3 of the pin (``pin5 7/f``).
+   * - Lane trace ``frozen`` loaded in odd cycles too
+     - lane, 6
+     - open
+     - Not equivalent. ``frozen`` then changes one cycle early at a freeze
+       or a rearm, in a cycle without a write slot, so only a
+       ``TRACE_POINTER`` read in that one cycle shows it. The unit's ports
+       don't show the cycle of a freeze, and the lane bench, which drives
+       ``trace_freeze`` itself, has no such read.
+   * - Lane trace ``freeze_seen`` never reset (control)
+     - lane, 6
+     - proof
+     - Proof ``trace_freeze_seen``. It loads ``trace_freeze`` at every edge,
+       which is 0 through a reset, since it comes from the top's corridor
+       register that the core reset clears. The proof takes the lane's reset
+       as asserted with the core's, as ``scu12`` does.
+   * - Clock switch ``apb_enable_seen`` inverted
+     - top, 6
+     - reason
+     - Equivalent in func, as ``apb_enable_seen_stage1`` in Release 1.2.1:
+       release 1.2's open mutant gaps. Its only reader is the core side's
+       enable, ``select_core && !apb_enable_seen``, and ``select_core`` is
+       ``test_mode``. In test mode the mutant only keeps the top branch from
+       the APB side, which then holds chain data until ``presetn``.
+   * - ``!rearm`` stuck at 0 in the trigger
+     - top, 6
+     - run
+     - ``trace``. The fail that meets the rearm triggers, so no lead keeps
+       lane 0 in ``TRACE_STATUS`` [23:20] (``no lead lost the fail to the
+       rearm``).
+   * - Lane 1 pin 0 window ``history[14]`` stuck at 1
+     - top, 6
+     - run
+     - ``deskew``. At offset 0 and ``PHASE`` 6 the pin captures window bit
+       14 as bit 2 (``pin8 e/a``).
+   * - Bridge ``request_address`` never reset
+     - top, 6
+     - reason
+     - Equivalent. The address is loaded at every accept, at the same edge
+       as ``request_valid``, and the top registers and the lane bus master
+       take it only with ``request_valid``. The loop trace takes it only
+       with its read request or a read pending, both reset with the core,
+       and otherwise it only drives the address of an SRAM read that no
+       output uses.
+   * - Scan enable stuck at 1 at the bridge's hold gate
+     - top, 6
+     - reason
+     - Equivalent under the APB protocol. The held request then loads
+       ``paddr``, ``pwdata`` and ``pwrite`` at every ``pclk`` edge, but the
+       bus holds them from the setup phase until ``pready``, and the core
+       side takes them at its accept, before ``pready``. ``presetn`` closes
+       the clock switch's APB gate at once, so a transfer that it cuts off
+       leaves the held values as they were. A ``reset_apb`` sequence that
+       moved the bus to a write of ``SEARCH_QUIET`` as ``presetn`` cut a
+       write off did not catch this mutant on a scratch copy, and was not
+       kept.
+   * - Bridge ``u_sync_busy`` stage 1 stuck at 0
+     - top, 6
+     - reason
+     - Not observable with the specified reset lengths. The busy flag keeps
+       a new request back only after ``presetn``, while a request that the
+       reset cut off still runs on the core side. A ``presetn`` of at least
+       8 ``pclk`` cycles outlasts every core request (the longest, a lane
+       trace read, takes 6 wait states in ``reset_apb``), so the core side
+       is idle when the ready status is seen again. ``reset_apb`` puts
+       ``presetn`` in every cycle of that read and of three other
+       transfers. This is not proved, because the proofs give the APB side
+       a clock of any speed.
+   * - Tracker votes kept with ``LANE_CTRL.track`` 0 (lane 1 pin 4)
+     - top, 6
+     - run
+     - ``deskew``. The votes held as tracking is turned off survive it, and
+       lane 1 pin 4 steps to 0x19 as the threshold falls to 1, where the
+       model holds 0x18.
+   * - Window search ``length_now == best_length`` inverted (control)
+     - top, 6
+     - run
+     - ``search``. The narrower run at bins 5 to 8 replaces the wider one in
+       the second lap, centre 6 and run length 4 against 15 and 6.
+   * - Scan controller ``settle_count`` never reset (control)
+     - top, 6
+     - proof
+     - Proof ``scan_settle_count``. In reset the count runs on to 9 and
+       stops at 0, so a reset of ten rising edges clears it. The proof holds
+       the reset for ten edges, and ``test_mode`` and ``scan_en`` are free.
+   * - Scan controller ``scan_clock_previous`` never reset (control)
+     - top, 6
+     - proof
+     - Proof ``scan_clock_previous``. It loads the synchronizer's output,
+       which is 0 in reset, at every edge. ``test_mode`` and ``scan_en`` are
+       free.
+
+The proofs ``scan_clock_previous``, ``scan_settle_count`` and
+``trace_freeze_seen`` are new in ``eco/metal/verif.patch`` and in the list of
+``verif/mutants/run_proofs.sh``. On the copy, ``verif/mutants/run_proofs.sh
+OUT`` passes all 14 proofs. Each new proof was run once with an observable
+mutant given as ``MUTANT_FILE`` and failed: ``scan_clock_previous`` loaded
+with 0, the settle count reset to 8, and ``freeze_seen`` reset to 1. Those
+mutants were made in a working folder and are not in ``tests/cases``.
+
+Still open:
+
+* The lane trace ``frozen`` loaded in odd cycles has no run, proof or
+  equivalence. It changes what the ports show only in a timing that no run
+  reaches.
+* The clock switch, ``request_address``, hold gate and ``u_sync_busy``
+  survivors rest on the reasons above, not on a run or a proof.
+* Sign-off still counts every proved survivor as a survivor, so its scores
+  are those in the table.
+* The slip mask's edges at the lane bus, like the fail mask's, rest on the
+  lane bench, which does not count at a release.
+* The new sequences have not run on a netlist.
+
 Surviving mutants
 -----------------
 
