@@ -6,8 +6,9 @@ CI_OUT := build/ci
 .PHONY: ci ci-function ci-early ci-selftest
 
 # Run what every landing must pass, one step at a time, and count the steps that passed
-CI_STEPS ?= ci-function ci-eco-function ci-flow ci-early ci-floorplan ci-selftest four-state four-state-selftest \
-  mutant-proofs mutant-proofs-selftest eco-mutant-proofs eco-mutant-proofs-selftest eco-netlist-selftest ci-count-selftest
+CI_STEPS ?= ci-function ci-eco-function ci-metal-function ci-flow ci-early ci-floorplan ci-selftest four-state \
+  four-state-selftest mutant-proofs mutant-proofs-selftest eco-mutant-proofs eco-mutant-proofs-selftest metal-mutant-proofs \
+  eco-netlist-selftest ci-count-selftest
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -42,6 +43,14 @@ ci-eco-function: eco-source
 	$(SIGNOFF) run signoff/lane_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane-eco-function
 	@echo "CI: lock, design, bench, coverage and mutants at the top level, after the ECO"
 	$(SIGNOFF) run signoff/scu_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/scu-eco-function
+
+# The same on the design of release 1.2.1, the metal-only fix
+.PHONY: ci-metal-function
+ci-metal-function: metal-source
+	@echo "CI: lock, design, bench, coverage and mutants at the lane level, release 1.2.1"
+	$(SIGNOFF) run signoff/lane_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane-metal-function
+	@echo "CI: lock, design, bench, coverage and mutants at the top level, release 1.2.1"
+	$(SIGNOFF) run signoff/scu_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/scu-metal-function
 
 # Hold the constraints of both levels to the limits before routing
 ci-early: ci-flow

@@ -24,6 +24,11 @@ METAL_MAKE = $(MAKE) --no-print-directory LANE=$(METAL)/lane SCU=$(METAL)/scu LA
 metal-synth: metal-source
 	@$(METAL_MAKE) $(METAL)/lane/synth.v $(METAL)/scu/synth.v
 
+# Prove the surviving mutants of release 1.2.1 unobservable, from its source copy
+.PHONY: metal-mutant-proofs
+metal-mutant-proofs: metal-source
+	cd $(METAL_SRC) && verif/mutants/run_proofs.sh $(CURDIR)/$(METAL)/mutant-proofs
+
 ifeq ($(LANE),$(METAL)/lane)
 METAL_STAGE := flow/metal.tcl flow/metal_route.tcl flow/metal_import.tcl flow/eco_netlist.py flow/eco_masters.tcl \
   flow/scan_chains.tcl

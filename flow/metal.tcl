@@ -576,9 +576,15 @@ if {[llength $misses]} {
   error "metal: setup misses at [join $misses {, }], see $out/reports/metal_slack.txt"
 }
 
-# Keep the used spares from later repair, as the unused ones are
+# Keep the used spares and the tie nets from later repair, as the unused spares are
 dict for {name record} $used {
   [find_inst $name] setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[string match spare_* [$net getName]] && $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
 }
 
 # Net of each used spare's output, for the inventory
@@ -595,7 +601,7 @@ set stream [open $release/views/spares.csv]
 set lines [split [string trimright [read $stream] "\n"] "\n"]
 close $stream
 set stream [open $out/views/spares.csv w]
-puts $stream "# Spare inventory of $design, written by flow/metal.tcl: drives names the net of each used spare"
+puts $stream "# Spare inventory of $design, written by flow/metal.tcl"
 foreach line $lines {
   if {[string match "#*" $line]} {
     continue

@@ -91,7 +91,7 @@ set prefix spare_
 # Parse the inventory
 set bad {}
 set rows {}
-if {![regexp {^# Spare inventory of (\S+), written by flow/spares.tcl$} [lindex $inventory_lines 0] -> listed_design]} {
+if {![regexp {^# Spare inventory of (\S+), written by flow/(spares|metal).tcl$} [lindex $inventory_lines 0] -> listed_design]} {
   lappend bad "line 1 is not the inventory's title"
 } elseif {$listed_design ne $design} {
   lappend bad "the inventory is of $listed_design, the database of $design"

@@ -45,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 90
+max = 93
 
 # The filled stream, as handed off
 [decks]

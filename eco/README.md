@@ -51,3 +51,32 @@ exceptions to the frozen placement in `signoff/*_eco_removed.toml`, which
 
 `make signoff` builds and signs off release 1.0.1 first and then the ECO
 (`make eco-signoff`). `make views` writes the hand-off views of both.
+
+# Metal-only fix of release 1.2.1
+
+Release 1.2.1 changes the logic of release 1.2 by wiring alone, on its spare
+layouts. Three changes are specified in `doc/interface.rst` (Slip mask,
+Search restart flag, Revision): `FAIL_MASK` also leaves out the slips of a
+masked pin, `SEARCH_STATUS` [3] tells whether the last start abandoned a
+running search, and `ID` [11:8] gives the revision, 1 from this release on.
+
+The patches in `eco/metal/` hold every source change. `make metal-source`
+copies the released sources to `build/metal/src` and applies release 1.1's
+patches and then these, in name order, so the release 1.1 copy in
+`build/eco/src` stays as releases 1.1 and 1.2 read it.
+
+| Patch | Changes |
+|---|---|
+| `metal/rtl.patch` | slip flags of the lane, the restart flag in the top's register block, and the revision in the APB slave's `ID` word |
+| `metal/bench.patch` | reference model and testbench for the three changes, one run or sequence for each case of the interface tables |
+| `metal/gaps_bench.patch` | runs that catch release 1.2's survivors of the mutant draws with seeds 4 and 5 |
+| `metal/lane_bench.patch` | the slip mask's lane bus edges in the lane bench |
+| `metal/verif.patch` | proofs for survivors that no run can catch |
+
+The stage (`flow/metal.tcl`, `flow/metal_route.tcl`, `flow/metal_import.tcl`,
+driven by `flow/metal.mk`) starts from the spare databases in
+`build/spares/lane` and `build/spares/scu`. The ECO netlist step
+(`flow/eco_netlist.py --spares`) maps each changed register input onto the
+spare kinds and proves the patched netlist equal to the new synthesis before
+any edit. The plan and its decisions are in the back-end guide (Metal-only
+ECO), and `make signoff` ends with `make metal-signoff`.
