@@ -1002,6 +1002,12 @@ def map_registers():
                     driver = start.driver.get(net)
                     if driver and driver[0] in locations:
                         points.append(locations[driver[0]])
+
+        # The registers that its next state reads count too, since its new input logic goes near them
+        cell, pins = synth.instances[name]
+        for key in sorted(support(synth, pins["D"]), key=str):
+            if isinstance(key, tuple) and key[0] in locations and key[0] != name:
+                points.append(locations[key[0]])
         if not points:
             sys.exit(f"eco-netlist: FAIL, new register {name} has no placed neighbour")
         centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
