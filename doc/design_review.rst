@@ -590,14 +590,15 @@ Metal-only ECO
 --------------
 
 The plan of release 1.2.1 (*Back end*, Metal-only ECO) was worked through
-before its stage was run, on the spare layouts and sign-off reports of
+before its stage was run, while the stage script was being written, on the spare layouts and sign-off reports of
 release 1.2 and on the ECO netlist step's dry run on those databases (its
 edit list, report and cell centres). Timing figures marked as estimates come
 from one session on the lane's spare layout at the slow corner with placement
 parasitics, read once as released and once with the dry run's edits applied,
 so that only the difference counts. Wire lengths are straight distances
-between cell centres. Nothing here comes from a routed or extracted ECO
-layout, so the last column says what is to run.
+between cell centres. The findings come from no routed or extracted ECO
+layout. The fix and coverage columns give what the stage then did and the
+run that covers each row (run 032).
 
 .. list-table::
    :header-rows: 1
@@ -623,13 +624,15 @@ layout, so the last column says what is to run.
        are 1.5 to 12.8 um from that Metal3 run, and ``spare_g14_mux2_0``
        is 4.4 um under the same path's 343 um of Metal5 (``net3753``).
      - serious
-     - Keep the spares and their nets off the nets of every path under
-       0.1 ns. The step should refuse a spare within about 20 um of such a
-       net's wiring, and MO-2 removes the two far multiplexers. The plan's
-       text should name the endpoint as the trace read data registers.
-     - To run: the step's dry run again with the rule, and lane sign-off
-       timing at slow, with ``trace_read_data[25]``, ``[26]`` and ``[23]``
-       compared against release 1.2 (+0.016, +0.047 and +0.077 ns).
+     - A keep-out around the wiring of every path under 0.1 ns was tried and
+       dropped: at 20 um it left out 120 of the lane's 270 spares, at 10 um
+       around paths under 0.05 ns 72, and the OR of ``evt_slip`` then fell to
+       -1.3 and -0.9 ns before routing, since the spares left were up to
+       585 um away. The plan names the endpoint as the trace read data
+       registers.
+     - Lane sign-off, run 032: ``trace_read_data[25]`` +0.0164 ns (release
+       1.2: +0.0162), ``[26]`` +0.0475 (+0.0473), ``[23]`` +0.0725 (+0.0770).
+       The 4.5 ps lost on ``[23]`` is the coupling of the fix's wires.
    * - MO-2
      - Each group has one ``mux2_1``, and the eight slip_direction
        multiplexers are placed one at a time at the nearest free one. The
@@ -646,15 +649,15 @@ layout, so the last column says what is to run.
        +1.627 ns in sign-off, so it would keep about 0.5 ns before any
        detour around Metal2 that is up to half taken.
      - moderate
-     - Let the step change ``slip_direction`` at the pins of its released
-       AND-OR, reading the masked slips that it already builds for
-       ``slip_seen``, so that no multiplexer is needed. Failing that, build
-       a multiplexer from the kinds left in groups 8, 9 and 11, and assign
-       spares for the least total wire with a limit of about 150 um a gate,
-       not greedily.
-     - To run: the step's dry run, which lists each gate's distance; the
-       stage's setup report at the changed inputs; lane sign-off timing and
-       electrical at slow, with ``evt_slip`` held above 1.0 ns.
+     - Mapping without MUX2, and then without AOI21 and OAI21 as well, was
+       tried in the step: 48 spare gates with the farthest 437 um, and no fit
+       at all, so the full set stays (the back-end guide, Metal-only ECO). One
+       spare ``buf_8`` on ``evt_slip``'s worst net mends its setup, and every
+       new net over 200 um to a single load takes a ``buf_8`` near the load.
+     - Run 032: the step's log lists each gate's distance; lane sign-off
+       passes slack and electrical at every corner; on the extracted views
+       ``evt_slip`` keeps +0.653 ns (release 1.2: +1.627),
+       ``slip_direction[0]`` +0.949 ns (+3.137).
    * - MO-3
      - The restart flag's clock. By the nearest-leaf rule the flip-flop
        takes ``clknet_5_10__leaf_clock_top_registers_net``, whose
@@ -668,13 +671,13 @@ layout, so the last column says what is to run.
        whole, which moves the arrivals of its six sinks, one of them the
        first stage of ``u_apb_bridge.u_sync_request``.
      - minor
-     - The stage should take only leaves that the branch window check
-       counts on the top branch, not trust the candidate list, and should
-       join the new sink by a branch of its own (see MO-7) rather than
-       reroute the leaf.
-     - To run: the branch window check, the clock slew check and sign-off
-       ``clocks`` on the ECO layout, with the leaf's arrivals before and
-       after in the stage's log.
+     - The stage takes only a leaf whose every load is a register's clock pin
+       (no clock gate, no lane), driven by a buffer with room, within 100 um.
+       The leaf that gains the sink is rerouted whole. A branch net of its own
+       was not built.
+     - Run 032: ``clknet_5_10__leaf_clock_top_registers_net``, 73 um away;
+       top sign-off ``clocks``, and the branch window and clock slew checks
+       on the fix's layout.
    * - MO-4
      - The restart flag's chain place. By least added wire it goes into
        chain 7 between ``u_apb_bridge.held_wdata[14]_reg`` and
@@ -686,14 +689,13 @@ layout, so the last column says what is to run.
        chains. Any of the six 106-flop chains would have grown to 107 and
        broken the equal-length rule.
      - moderate
-     - Choose only among the shortest chains, and only places whose
-       neighbours are on the flag's leaf or sub-branch: chain 7 between
-       ``u_apb_bridge.acknowledge_reg`` and the request synchronizer's first
-       stage (79 um more chain, leaves 5_9 and 5_10), never between two
-       stages of a synchronizer. Sign-off's crossings check does not judge
-       scan paths, so no crossing entry is needed for the chain.
-     - To run: hold at fast in shift and capture in top sign-off, the scan
-       shift check on the new chain file, and the unit chain lengths.
+     - Done as proposed: only the shortest chains, and a place between two
+       flip-flops on the flag's own leaf first. The flag goes into chain 7
+       between ``u_apb_bridge.u_sync_request.stage1_reg`` and
+       ``u_apb_bridge.request_seen_reg``, 79 um more chain.
+     - Run 032: top sign-off hold at fast in shift and capture, the scan shift
+       check on the new chain file, and the unit chain lengths (902 and
+       901).
    * - MO-5
      - The slip mask against the fail mask. The patch masks ``declare`` into
        ``reported`` and uses it for ``SLIP_STATUS``, the direction bits and
@@ -704,8 +706,9 @@ layout, so the last column says what is to run.
        clock still opens on a masked slip, which changes nothing.
      - none
      - None needed.
-     - To run: the lane's extra bench with the slip mask cases at the lane
-       bus, and the main bench on the patched RTL and on both ECO netlists.
+     - The lane's extra bench with the slip mask cases at the lane bus, and
+       the main bench on the patched RTL and in gate simulation of both
+       levels, in run 032's sign-off (*Verification*, Release 1.2.1).
    * - MO-6
      - ID while the core is in reset. The new ``prdata[8]`` input reads
        ``answered``, ``requesting`` and ``core_ready`` (APB leaves),
@@ -715,11 +718,10 @@ layout, so the last column says what is to run.
        Its gates are in centre group 17. The released gate that drove the
        old input is left with no load.
      - none
-     - None needed. The stage report should list the cells left without a
-       load.
-     - To run: the bench's ID reads (0x4B530100 in core reset, 0x4B530101
-       after) in gate-level simulation of the top's ECO netlist, and
-       sign-off ``crossings``.
+     - None needed. The stage reports the released nets left without a load
+       (``_n814_`` at the top).
+     - The bench's ID reads at both levels in run 032's sign-off (bench and
+       gate simulation), and top sign-off ``crossings``.
    * - MO-7
      - Hold and antennas with no cell to add. The kit allows 200 times the
        gate area of metal on a gate before it joins a diffusion. For a spare
@@ -731,13 +733,16 @@ layout, so the last column says what is to run.
        TopMetal1 is held. Each group has one delay cell, and EC-6 needed one
        delay cell for a single new scan input.
      - moderate
-     - The plan should name jumper-only repair (``repair_antennas
-       -jumper_only``) on the changed nets alone, cap routing at Metal5 at
-       both levels, and stop on a remaining violation. A second hold repair
-       near one group takes the next nearest group's delay cell, and the
-       stage reports it.
-     - To run: the stage's antenna report and sign-off ``antenna``, and
-       hold at fast in every mode at both levels.
+     - Jumpers on the global routes before detailed routing mended one of the
+       lane's two Metal3 violations; the other ran on Metal3 in the detailed
+       route where the global route did not. A new net over 200 um to a
+       single load now takes a spare ``buf_8`` near the load, and a net whose
+       antenna is left after routing goes first in a second pass. This
+       departs from wiring-only repair (the back-end guide, Metal-only ECO).
+       No hold repair was needed.
+     - Run 032: the stage's antenna check clean after the lane's second pass
+       and the top's first, and sign-off ``antenna`` and hold at fast in
+       every mode at both levels.
    * - MO-8
      - A released net that gains a load is rerouted whole. At the lane, 15
        of the 35 released signal nets that the edit list names or unhooks
@@ -745,14 +750,11 @@ layout, so the last column says what is to run.
        of the fix. At the top the clock leaf and the reset net ``net1532``
        are rerouted as well.
      - moderate
-     - Route each new load as a branch net from the spare's pin to the
-       nearest pin of the released net on Metal1 to Metal3, and merge it
-       into that net in the database. The released wiring then stays
-       special wiring, and Via3 and Metal4 can be held at the lane. Where a
-       candidate list offers several copies, prefer one routed below
-       Metal4.
-     - To run: the layer comparison against release 1.2, whose list of
-       changed layers is the mask count.
+     - Not done. Branch nets merged into held wiring were not built, so
+       released nets that gain a load are rerouted whole and Via3 to Metal5
+       change at the lane.
+     - Run 032: the layer comparison against release 1.2 lists 14 changed
+       layers at the lane, Metal1 to Metal5 with their vias and fill.
    * - MO-9
      - The distance rule after use. Measured on the dry run's cells, the
        lane's worst distance to a free spare grows from 132.9 to 304.3 um
@@ -761,12 +763,10 @@ layout, so the last column says what is to run.
        against 160 um in release 1.2. Groups 8, 9 and 11 keep no inverter,
        NOR2, multiplexer or OAI21.
      - moderate
-     - MO-2 saves most of the multiplexers. The inventory should record the
-       figure of each kind after the fix, as the limit that a later fix
-       starts from, and the spare check should fail when a kind has no
-       figure.
-     - To run: the spare check on the ECO layouts, with its report of each
-       taken kind.
+     - The spare check judges the distance limit only for the kinds that no
+       fix took, and reports the figure of each taken kind as the start of a
+       later fix.
+     - Run 032: the spare check at both levels.
    * - MO-10
      - Equivalence and the frozen exception. ``spare_g16_flop_0`` stands
        for ``u_scu_regs.search_restarted_reg``, which sign-off's ``equiv``
@@ -775,20 +775,18 @@ layout, so the last column says what is to run.
        the leaf rather than the instance. The goal for rerouted nets is
        whatever the stage reports, so it bars nothing.
      - minor
-     - Run ``frozen`` alone once on the stage's database, and set the
-       exception to the printed name. Set the rerouted net goals from this
-       plan's counts.
-     - To run: ``signoff run signoff/scu_metal.toml --only frozen`` with its
-       own output folder, then the whole sign-off of both levels.
+     - The exception names ``spare_g16_flop_0``; the goals for rerouted nets
+       are the stage's counts (lane 93, top 31), set before the sign-off runs
+       of the final layouts.
+     - Run 032: sign-off ``frozen`` and ``goals`` at both levels.
    * - MO-11
      - The dry run's edit list joins ``evt_slip_reg/D`` and the other
        register inputs to ``eco_31`` and the like before the lines that
        create those nets. A stage that applies the list in order stops on
        its first line.
      - minor
-     - Create every new net before any pin is joined, or have the step
-       write the list in that order.
-     - To run: the stage on the dry run's edit list.
+     - Done: the step writes every new net and spare ahead of the pins.
+     - Run 032: the stage applies the list.
    * - MO-12
      - The top's changed inputs have room, but the read of the flag goes far.
        On the release 1.2 extraction at slow, ``prdata[8]`` has +2.129 ns in
@@ -799,13 +797,15 @@ layout, so the last column says what is to run.
        drives 173 um back to ``_4427_``. ``prdata[8]``'s gates in group 17
        are about 245 um from the register.
      - minor
-     - Take the AOI21 of group 16, beside the flag, for the read. The
-       stage's setup report at the changed inputs shows whether group 17
-       is close enough for ``prdata[8]``.
-     - To run: top sign-off timing in func, shift and capture at slow.
+     - The read takes ``spare_g14_aoi_0`` as before; the stage's estimate gave
+       ``answer_data[3]`` +0.566 ns before routing.
+     - Run 032: top sign-off timing in func, shift and capture at slow.
    * - MO-13
      - The plan gives the restart flag's spare as 68 um from its drivers.
        The dry run gives 77.9 um.
      - minor
-     - Take the figure from the stage's run.
-     - Not covered by a test.
+     - The flag now takes its place from the registers that its next state
+       reads as well as from its input drivers, which gives
+       ``spare_g16_flop_0`` at 124.8 um from that centre; from the reset
+       driver alone it took ``spare_g13_flop_0``.
+     - Run 032: the step's log.

@@ -11,6 +11,48 @@ macro, feed its supply grid from above and connect its ports as described
 here. What the ports and registers do is in the interface description
 (*Keatite-SCU interface*).
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes three things that software can see, by wiring alone on
+the layouts of release 1.2 (run 032). The outline, the pins and their order,
+the power grid, every cell and its place, and the layers from TopVia1 up are
+those of release 1.2, so the block drops into the same floorplan.
+
+=================================  ==================================================
+Item                               Release 1.2.1
+=================================  ==================================================
+``ID``                             0x4B530101 with the core ready, 0x4B530100
+                                   while the core is in reset; [11:8] is the
+                                   revision, 1 (0 before)
+``SEARCH_STATUS`` [3]              restarted: 1 when the last start abandoned a
+                                   running search, 0 when none ran
+``FAIL_MASK``                      also leaves out a masked pin's slips: no
+                                   ``SLIP_STATUS`` or direction bit, no
+                                   ``evt_slip``, no slip freeze or lane count
+Views of the lane                  ``build/metal/lane/views/``
+Views of the top                   ``build/metal/scu/views/``
+Unit chain definitions, IR, index  ``build/metal/views/``
+Spare inventory                    ``spares.csv`` in each level's views, with a
+                                   ``drives`` column naming the net of each
+                                   used spare
+Chains                             the top's chain 7 gains the restart flag
+                                   (106 flip-flops at the top), so unit chains
+                                   0, 1 and 3 to 7 hold 902 flip-flops and
+                                   chain 2 holds 901
+Full scan load                     902 ``scan_clk`` cycles, as before
+=================================  ==================================================
+
+The cases where each change meets other events, and the edge from which a
+mask write applies to slips, are in the interface description (*Keatite-SCU
+interface*, Slip mask, Search restart flag, Revision). You can tell the
+release from software by ``ID`` [11:8]. The restart flag is in ``u_scu_regs``
+as the spare flip-flop ``spare_g16_flop_0``, which your scan patterns see in
+chain 7 between ``u_apb_bridge.u_sync_request.stage1_reg`` and
+``u_apb_bridge.request_seen_reg``. The spares that the fix took are marked
+in the inventories (the lane's 36 in every lane, the top's 9), and the rest
+stay tied for a later fix.
+
 Release 1.2
 -----------
 

@@ -94,6 +94,16 @@ metal-layers:
 
 own-checks: metal-spare-check metal-layers
 
+# Pictures of the wiring that the fix changed, with its used spares, against release 1.2
+.PHONY: fix-pictures
+fix-pictures:
+	@$(RUN) picture $(CHECKS)/fix_picture_lane.log klayout -zz -r scripts/fix_picture.py \
+	  -rd first=$(SPARES)/lane/views/scu_lane.gds -rd second=$(LANE)/views/scu_lane.gds \
+	  -rd inventory=$(LANE)/views/spares.csv -rd png_file=$(CHECKS)/lane-fix.png
+	@$(RUN) picture $(CHECKS)/fix_picture_scu.log klayout -zz -r scripts/fix_picture.py \
+	  -rd first=$(SPARES)/scu/views/keatite_scu.gds -rd second=$(SCU)/views/keatite_scu.gds \
+	  -rd inventory=$(SCU)/views/spares.csv -rd png_file=$(CHECKS)/top-fix.png -rd size=3000
+
 else ifeq ($(LANE),$(RELEASE_LANE))
 
 # Both fixed levels to GDS and views, once release 1.2 is built

@@ -560,6 +560,59 @@ foreach entry [lsort -integer -decreasing -index 0 [lsort -real -decreasing -ind
 }
 puts "metal: $split long new nets buffered at their loads"
 
+# Keep every released net that a spare input joined within the fanout limit: the spare inputs and the old
+# loads nearest them go behind the nearest unused spare buffer
+set fanout_buffers 0
+foreach name [lsort -unique [concat [dict keys $pins_before] [lmap net [$block getNets] {$net getName}]]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set excess [expr {[llength $loads] + [llength [$net getBTerms]] - $eco_max_fanout}]
+  set new_loads [lmap iterm $loads {if {[dict exists $used [[$iterm getInst] getName]]} {set iterm} else continue}]
+  if {$excess <= 0 || ![llength $new_loads]} {
+    continue
+  }
+  set first [[lindex $new_loads 0] getInst]
+  set spare [nearest_spare buf $first]
+  if {[point_distance [centre_of $spare] [centre_of [$first getName]]] > 100 * $dbu} {
+    error "metal: no spare buffer within 100 um of [$first getName] for $name, $excess loads over the limit"
+  }
+  set moved $new_loads
+  set others [lmap iterm $loads {if {$iterm in $new_loads} continue else {set iterm}}]
+  set others [lsort -command [list apply {{spare a b} {
+    set da [point_distance [centre_of [[$a getInst] getName]] [centre_of $spare]]
+    set db [point_distance [centre_of [[$b getInst] getName]] [centre_of $spare]]
+    expr {$da < $db ? -1 : $da > $db ? 1 : 0}
+  }} $spare] $others]
+  while {[llength $moved] < $excess + 1 && [llength $others]} {
+    lappend moved [lindex $others 0]
+    set others [lrange $others 1 end]
+  }
+  set buffer [find_inst $spare]
+  $buffer setDoNotTouch 0
+  set old [[$buffer findITerm A] getNet]
+  if {$old ne "NULL"} {
+    lappend reconnected [$old getName]
+    $old setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+  }
+  set buffered [odb::dbNet_create $block "${spare}_X"]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  dict set used $spare {}
+  lappend reconnected $name
+  incr fanout_buffers
+  puts "metal: $spare takes [llength $moved] loads of $name, which had $excess over the fanout limit"
+}
+puts "metal: $fanout_buffers spare buffers for fanout"
+
 # Report the changed inputs' slack, an estimate until the layout is extracted
 set stream [open $out/reports/metal_slack.txt w]
 puts $stream "# Slack at the changed inputs before routing, parasitics estimated from the placement"

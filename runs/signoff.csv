@@ -29,6 +29,21 @@ lane_eco,setup_slack_ns,0.016218
 lane_eco,synth_cells,7094
 lane_eco,timed_endpoints,15108
 lane_eco,wire_length_um,629081
+lane_metal,bench_capture_gbps,17.067
+lane_metal,bench_phase_latency_cycles,7
+lane_metal,cell_area_um2,207500
+lane_metal,core_area_um2,534363
+lane_metal,die_area_um2,546933
+lane_metal,excepted_endpoints,6452
+lane_metal,exceptions,4
+lane_metal,hold_slack_ns,0.05069
+lane_metal,max_delays_ns,7.5
+lane_metal,period_ns,7.5
+lane_metal,power_mw,36.6619
+lane_metal,setup_slack_ns,0.016437
+lane_metal,synth_cells,7107
+lane_metal,timed_endpoints,15108
+lane_metal,wire_length_um,642252
 lane_spares,bench_capture_gbps,17.067
 lane_spares,bench_phase_latency_cycles,7
 lane_spares,cell_area_um2,207500

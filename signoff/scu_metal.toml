@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 31
 
 # The filled stream of the whole die, as handed off
 [decks]
@@ -68,9 +68,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "scu_lane"
-lef = "build/spares/lane/views/scu_lane.lef"
-gds = "build/spares/lane/views/scu_lane.gds"
-lib = { slow = "build/spares/lane/views/scu_lane_slow.lib", typical = "build/spares/lane/views/scu_lane_typ.lib", fast = "build/spares/lane/views/scu_lane_fast.lib" }
+lef = "build/metal/lane/views/scu_lane.lef"
+gds = "build/metal/lane/views/scu_lane.gds"
+lib = { slow = "build/metal/lane/views/scu_lane_slow.lib", typical = "build/metal/lane/views/scu_lane_typ.lib", fast = "build/metal/lane/views/scu_lane_fast.lib" }
 report = "$lane_signoff/report.json"
 
 # Scan ports stand in the RTL; chains are stitched in the layout

@@ -110,21 +110,25 @@ SP-1 to SP-9 (see Release 1.2 below).
 
 Open: nothing in `signoff/pending`.
 
-Margins that remain thin, each at its cause:
+Margins that remain thin in the latest release, 1.2 (runs 030 and 031),
+each at its cause:
 
-- Lane setup, +0.0126 ns (run 023): the capture SRAM's read into
-  `trace_read_data`. The SRAM's clock-to-output at slow takes most of the
-  cycle, and its clock already joins the tree three levels above its
-  registers. The lane was not rebuilt for this release beyond its ECO, to keep
-  its placement and routing of run 015.
-- Top setup, +0.091 ns (run 026): the loop trace SRAM's read into
-  `answer_data`. The SRAM's clock hangs two levels above the nearest register
-  leaf; clocking it earlier widens the top branch past its 0.8 ns window
-  (0.837 ns in run 018).
-- Top hold in the test modes, +0.054 ns at fast (run 026): `prdata[5]_reg`
-  into `scan_lockup_7` in shift. The test-mode repair works to 0.1 ns; at 0.2 ns
-  it took 7.37% of the top's area in hold cells (run 025).
-- Flat setup, +0.013 ns (run 026), on the same capture SRAM path in every lane.
+- Lane setup, +0.016 ns (run 030, as in release 1.1's run 028; +0.0126 ns in
+  release 1.0.1's run 023): the capture SRAM's read into `trace_read_data`.
+  The SRAM's clock-to-output at slow takes most of the cycle, and its clock
+  already joins the tree three levels above its registers. The lane keeps
+  the placement and routing of run 015 under its ECO and spares.
+- Top setup, +0.087 ns (run 030; +0.091 ns in runs 026 and 028): the loop
+  trace SRAM's read into `answer_data`. The SRAM's clock hangs two levels
+  above the nearest register leaf; clocking it earlier widens the top branch
+  past its 0.8 ns window (0.837 ns in run 018). The spares' tie wiring beside
+  released nets took 4 ps.
+- Top hold in the test modes, +0.053 ns at fast (run 030; +0.054 ns in run
+  026): `prdata[5]_reg` into `scan_lockup_7` in shift. The test-mode repair
+  works to 0.1 ns; at 0.2 ns it took 7.37% of the top's area in hold cells
+  (run 025).
+- Flat setup, +0.016 ns (run 030), on the same capture SRAM path in every
+  lane.
 
 Known weaknesses, listed and left as they are:
 
