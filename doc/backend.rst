@@ -693,7 +693,8 @@ longest new or changed net on the worst path and puts the nearest unused
 spare ``buf_8`` at its driver, provided that buffer is within 50 um. At the
 lane ``evt_slip`` came out at -0.109 ns with the OR of the eight masked slips
 spread over the lane, and one buffer (``spare_g09_buf_0``) brought it to
-+0.227 ns. The lane therefore uses 33 spares.
++0.227 ns. With the buffers at the loads of long nets below, the lane uses
+36 spares and the top 10 (run 032).
 
 Spare flip-flop
 ~~~~~~~~~~~~~~~
@@ -743,7 +744,10 @@ within 120 um of that load, whose larger input takes the long wire. A net
 that still breaks a rule after routing goes first in a second pass of the
 whole stage, with a reach of 150 um, and the stage stops if a violation is
 left after that pass. This departs from wiring-only antenna repair, since
-the buffer also mends the slow edge of an X1 spare on a long wire. TopVia1, TopMetal1, TopVia2 and
+the buffer also mends the slow edge of an X1 spare on a long wire. A released
+net that a spare input takes past the fanout limit of 8 moves the spare
+inputs and its old loads nearest the buffer behind the nearest unused spare
+``buf_8`` within 100 um (one net at the top, run 032). TopVia1, TopMetal1, TopVia2 and
 TopMetal2 are held at both levels. Metal fill is written again from the new
 wiring, and only the layers that the fix changes can change. Active and
 poly fill depend on the cell outlines alone and stay as released.
@@ -751,8 +755,8 @@ poly fill depend on the cell outlines alone and stay as released.
 Thin paths
 ~~~~~~~~~~
 
-* Lane setup, +0.016 ns from the capture SRAM's read to the capture
-  registers: the patch does not touch that path. The new wires on Metal2 and
+* Lane setup, +0.016 ns from the capture SRAM's read to the trace read data
+  registers (``trace_read_data[25]``): the patch does not touch that path. The new wires on Metal2 and
   Metal3 pass beside it, which can add coupling of a few femtofarads.
 * Top setup, +0.087 ns from the loop trace's SRAM into ``answer_data``:
   ``answer_data[3]`` changes only at the side pin of its last gate that

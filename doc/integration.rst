@@ -53,6 +53,34 @@ chain 7 between ``u_apb_bridge.u_sync_request.stage1_reg`` and
 in the inventories (the lane's 36 in every lane, the top's 9), and the rest
 stay tied for a later fix.
 
+The timing of release 1.2.1, from its hand-off timing summaries (run 032), in
+ns:
+
+=======  ======  ==========  =========  =========  ========
+Mode     Corner  Lane setup  Lane hold  Top setup  Top hold
+=======  ======  ==========  =========  =========  ========
+func     slow    +0.016      +0.178     +0.095     +0.292
+func     typ     +0.490      +0.111     +0.637     +0.157
+func     fast    +0.687      +0.051     +0.959     +0.086
+shift    slow    +0.016      +0.178     +0.095     +0.274
+shift    typ     +0.490      +0.111     +0.631     +0.135
+shift    fast    +0.687      +0.051     +0.954     +0.055
+capture  slow    +0.016      +0.178     +0.095     +0.274
+capture  typ     +0.490      +0.111     +0.631     +0.135
+capture  fast    +0.687      +0.051     +0.954     +0.055
+=======  ======  ==========  =========  =========  ========
+
+The filled streams of the fix, each equal to the file that its level's
+sign-off read (run 032)::
+
+    b30bdb4db7772c02a43ecb3537232dc6e6cc9d6cd0f74817cdedc7f7264aca2d  build/metal/lane/views/scu_lane.gds
+    43e69b5cdaeb3bff0e8732199bf3ac8bdba1fd0612eb5f9028477ebfe3ffbb52  build/metal/scu/views/keatite_scu.gds
+
+Metal1 to Metal5 and Via1 to Via4 differ from release 1.2, fill included, at
+both levels; the base layers and TopVia1 up are those of release 1.2. These
+layouts were built and signed off in the working build. The release runs in
+clean clones have not been made, so release 1.2.1 is not yet a release.
+
 Release 1.2
 -----------
 

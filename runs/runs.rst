@@ -438,3 +438,36 @@ area in um2.
      - 0
      - 140,912
      - 031-release-1.2
+   * - 032
+     - lane
+     - a89745f
+     - metal-only fix, first stage: 82 spare gates needed where the lane has fewer OAI21, then eco_N nets clashing with release 1.1's cells at sign-off, and one antenna at 225.75 against 200
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1
+     - 207,500
+     - 032-metal-fix
+   * - 032
+     - lane
+     - bd9b716
+     - metal-only fix: 36 spares, 93 nets rerouted, SIGNOFF PASS (lane_metal, 30 checks), base layers and TopVia1 up unchanged
+     - +0.016
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 207,500
+     - 032-metal-fix
+   * - 032
+     - top
+     - bd9b716
+     - metal-only fix: 10 spares with the restart flag, 33 nets rerouted, SIGNOFF PASS (scu_metal, 32 checks) after a first run failed fanout and LVS
+     - +0.095
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 140,912
+     - 032-metal-fix

@@ -89,6 +89,21 @@ scu_eco,setup_slack_ns,0.090743
 scu_eco,synth_cells,4678
 scu_eco,timed_endpoints,10977
 scu_eco,wire_length_um,723960
+scu_metal,bench_capture_gbps,17.067
+scu_metal,bench_phase_latency_cycles,7
+scu_metal,cell_area_um2,140912
+scu_metal,core_area_um2,2.89569e+06
+scu_metal,die_area_um2,2.93476e+06
+scu_metal,excepted_endpoints,3714
+scu_metal,exceptions,12
+scu_metal,hold_slack_ns,0.054779
+scu_metal,max_delays_ns,7.5
+scu_metal,period_ns,7.5
+scu_metal,power_mw,157.757
+scu_metal,setup_slack_ns,0.095407
+scu_metal,synth_cells,4700
+scu_metal,timed_endpoints,10986
+scu_metal,wire_length_um,729891
 scu_spares,bench_capture_gbps,17.067
 scu_spares,bench_phase_latency_cycles,7
 scu_spares,cell_area_um2,140912

@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 33
 
 # The filled stream of the whole die, as handed off
 [decks]

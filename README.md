@@ -23,6 +23,13 @@ hook the block up.
 
 ## Targets and results
 
+The latest release is 1.2 (runs 030 and 031): both levels with spare cells
+pass their whole sign-off and `--release`, as do releases 1.0.1 and 1.1 under
+it, from two clean clones. Release 1.2.1, the metal-only fix, passes whole
+sign-off and every own check in the working build (run 032) and awaits its
+release runs. Each release's section below gives its own figures. The table
+here gives the base layouts of release 1.0.1.
+
 Both levels pass their whole sign-off on the layouts of release 1.0.1: the lane
 of run 023 and the top of run 026, each `SIGNOFF PASS`, and every own check
 passes on them. The figures come from the flow at commit 02d43ce and the runs
@@ -108,7 +115,15 @@ above are unchanged at both levels, fill included, every own check and the
 spare check pass on the spare layouts, and the plan's review is entered as
 SP-1 to SP-9 (see Release 1.2 below).
 
-Open: nothing in `signoff/pending`.
+Release 1.2.1 (the metal-only fix on the spare layouts, run 032): both fix
+configurations pass whole in the working build (`lane_metal` and
+`scu_metal`, SIGNOFF PASS), with no cell added, removed, resized or moved,
+the base layers and TopVia1 up unchanged, every own check passing, and the
+plan's review entered as MO-1 to MO-13. It is not yet released: the
+clean-clone runs, `--release` and the tag are open (see Release 1.2.1
+below).
+
+Open: nothing in `signoff/pending`; release 1.2.1's release runs.
 
 Margins that remain thin in the latest release, 1.2 (runs 030 and 031),
 each at its cause:
@@ -162,21 +177,23 @@ Known weaknesses, listed and left as they are:
 - Sign-off's mutant draw of the patched lane catches 29 of 30. A draw with
   seed 2 caught 25 of 30 before release 1.2; stronger runs now catch all 30,
   one of them only in the lane bench, which does not count at a release.
-  Draws with seeds 4 and 5 at both levels all pass both bars; a reset mux
-  select stuck at 0 (seed 4) has no run or proof, and nine kinds of top
-  survivors of seeds 4 and 5 were not analysed (`doc/verification.rst`,
-  Release 1.2).
+  Draws with seeds 4 and 5 at both levels all pass both bars. Release
+  1.2.1's bench and proofs cover the reset mux select stuck at 0 (seed 4) by
+  the run `scan`, and of the ten top survivor kinds of seeds 4 and 5 four
+  by runs, three by proofs and three by written reasons only
+  (`doc/verification.rst`, Release 1.2.1).
 - The spare tie nets use Metal1 to Metal3, so Via2 and Metal3 gained wiring;
   Via3 and every layer above are held. The lane's distance figure is 160 um,
   set by its south-west corner, where the nearest reachable site for a
   flip-flop is 158.7 um from the corner's port buffer; every other kind is
   within 150 um.
-- No fix that uses a spare has been made. How a spare flip-flop joins a clock
-  leaf, a reset and a chain, on the core and the APB side, rests on the
-  review (SP-1, SP-2, SP-4), not on a run.
-- The hold buffer check counts each group's spare delay cell as a hold cell
-  (lane 3.33%, top 2.84%), and the floorplan check's spare line for the top
-  centre names all 468 spare cells while its area counts only the centre's.
+- The first fix that uses spares is release 1.2.1 (run 032): a spare
+  flip-flop joined a clock leaf, the core reset and chain 7 at the top. No
+  fix has yet used an APB-side spare flip-flop; the plan for one rests on the
+  review (SP-1, SP-2, SP-4).
+- The floorplan check's chain line counts spare flip-flops by name, so on
+  the fix's top it still says that 26 are in no chain, while the restart
+  flag is in chain 7.
 - The spare layouts take release 1.1's near-critical nets for their fill,
   which is right while no released net changes; the layer comparison shows
   the fill from Via3 up unchanged.
@@ -189,12 +206,12 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs, at both levels and for both the release and the ECO's patched design,
-`signoff run --only lock,design,bench,coverage,mutants`,
+It runs, at both levels and for the release, the ECO's patched design and
+release 1.2.1's design, `signoff run --only lock,design,bench,coverage,mutants`,
 the lane flow through placement with its constraints held in every mode, the
 early constraint check of both levels (`signoff run --early`), the floorplan
 check, the four-state reset check, and each own check on its bad input. It
-also runs the mutant proofs of both designs and their failing cases, finds the
+also runs the mutant proofs of the three designs and their failing cases, finds the
 lane's ECO patch against the released synthesis and shows its proof failing on
 too few simulation vectors (`make eco-netlist-selftest`), and shows its own step
 count failing on a list with a failing step. It prints `ci: N passed, M failed,
@@ -218,9 +235,14 @@ It then applies the fail mask ECO to both released layouts and signs off
 on the ECO layouts (`make eco-signoff`), and last puts the spare cells into
 the ECO layouts and signs off `signoff/lane_spares.toml` and
 `signoff/scu_spares.toml` whole, with every own check, the spare check and
-the layer comparison on the spare layouts (`make spares-signoff`). It needs no variable set by hand. At 6 threads it took 2 h 25 min in a clean
-clone (8,718 s and 8,725 s, two such runs side by side, run 031), of which
-release 1.0.1 alone took 58 minutes in run 027. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
+the layer comparison on the spare layouts (`make spares-signoff`). Last it
+makes the metal-only fix of release 1.2.1 on the spare layouts and signs off
+`signoff/lane_metal.toml` and `signoff/scu_metal.toml` whole, with every own
+check (`make metal-signoff`). It needs no variable set by hand. Up to the
+spares, at 6 threads, it took 2 h 25 min in a clean clone (8,718 s and
+8,725 s, two such runs side by side, run 031), of which release 1.0.1 alone
+took 58 minutes in run 027; the whole of it, with the fix, has not yet run in
+a clean clone. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
 the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
 settings.
@@ -240,6 +262,75 @@ report, a review or a failing test, written in its commit message. One such
 change followed: the loop filter registers its scaled terms in stage 3 and each
 launch copy steps its own integer phase (commits d9304ab and ff1dedd), for the
 -5.011 ns setup path of run 012, with the latency kept at 7 cycles.
+
+## Release 1.2.1 (built and signed off in the working build, not yet released)
+
+Release 1.2.1 changes three things by wiring alone, on the spare layouts of
+release 1.2: `FAIL_MASK` also leaves out a masked pin's slips, `SEARCH_STATUS`
+[3] tells whether the last start abandoned a running search, and `ID` [11:8]
+gives the revision (`ID` reads 0x4B530101). The interface guide specifies
+each with a table of the cases where it meets other events. The RTL, bench
+and proofs are patches in `eco/metal/`, applied after release 1.1's, and
+`make` still rebuilds releases 1.0.1, 1.1 and 1.2 as they were. The plan is in
+`doc/backend.rst` (Metal-only ECO) and its review in `doc/design_review.rst`
+(MO-1 to MO-13). The stage (`flow/metal.tcl`, `flow/metal_route.tcl`,
+`flow/metal_import.tcl`) maps each changed register input onto spares, proves
+the patched netlist equal to the new synthesis before any edit, and routes
+only the changed nets with every other wire held (run 032).
+
+| Spares (run 032) | Lane (each of the four) | Top |
+|---|---|---|
+| Used, by kind | 9 INV, 9 NOR2, 8 MUX2, 4 OAI21, 2 NAND2, 4 BUF8 (36) | 3 INV, 2 AOI21, 1 MUX2, 1 NAND2, 1 scan flip-flop, 2 BUF8 (10) |
+| Left | 159 of 195 | 328 of 338 |
+| What the buffers do | 1 for `evt_slip`'s setup, 3 at the loads of long new nets (antenna and slew) | 1 at the load of a long new net into `prdata[8]`, 1 for a released net that a spare input took past the fanout limit |
+
+| Figure (sign-off `frozen` and goals, run 032) | Lane | Top |
+|---|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (goals 0) | 0, 0, 0, 0 (goals 0) |
+| Nets rerouted | 93 (goal at most 93, the stage's count) | 33 (goal at most 33) |
+| Frozen and unchanged | pins, pin order, outline, placement, base layers, clock tree, TopVia1 to TopMetal2 | pins, outline, placement, base layers, clock tree (the restart flag excepted as a new sink), TopVia1 to TopMetal2 |
+| Layers changed, fill included (the mask count) | 14: Metal1 to Metal5, Via1 to Via4, and the fill of Metal1 to Metal5 | the same 14 (the top streams the fixed lane) |
+
+A released net that gains a spare input is rerouted whole, because the router
+cannot extend a held wire, and 15 of the lane's touched nets ran on Metal4 or
+Metal5. Via3 to Metal5 therefore change with Metal1 to Via2; the base layers
+and TopVia1 up are held (MO-8).
+
+| Check on the release 1.2.1 layouts | Result | Run |
+|---|---|---|
+| Sign-off | `lane_metal` SIGNOFF PASS (30 checks), `scu_metal` SIGNOFF PASS (32 checks), the top on the fixed lane's views and stream | run 032 |
+| Lane setup and hold, with OCV | +0.016 ns (the capture SRAM read, as in release 1.2), +0.051 ns at fast | sign-off, run 032 |
+| Top setup and hold | +0.095 ns (release 1.2: +0.087), func hold +0.086 ns, test-mode hold +0.055 ns at fast | sign-off, run 032 |
+| Slip paths of the fix | `evt_slip` +0.653 ns, `slip_direction[0]` +0.949 ns at slow (release 1.2: +1.627, +3.137) | hand-off views, run 032 |
+| Equivalence | against the resynthesized patched RTL, both levels | sign-off, run 032 |
+| Bench, coverage, mutants | every run passes; 100% of lines and branches; lane 29/30 and 20/20, top 28/30 and 20/20, with seed 6 lane 29/30, top 26/30 | sign-off and `doc/verification.rst`, Release 1.2.1 |
+| Own checks | all pass: flat timing (+0.016, +0.051 ns), branch windows (top 847 flops, edges 6.716 ns apart), clock slew (worst 0.341 ns), hold buffers (lane 3.26%, top 2.58%, counting only used spares), scan shift (unit chains of 902, and 901 for chain 2), shift-mode drop (0.233%), final floorplan, four-state, fill timing, the spare check (36 and 10 used) and the layer comparison (no held layer changed) | run 032 |
+
+The filled streams of the fix in the working build (run 032):
+
+    b30bdb4db7772c02a43ecb3537232dc6e6cc9d6cd0f74817cdedc7f7264aca2d  build/metal/lane/views/scu_lane.gds
+    43e69b5cdaeb3bff0e8732199bf3ac8bdba1fd0612eb5f9028477ebfe3ffbb52  build/metal/scu/views/keatite_scu.gds
+
+Open for release 1.2.1:
+
+- It is not yet released: `make signoff` in two clean clones of the release
+  commit, `signoff run --release` on `lane_metal` and `scu_metal` and the tag
+  `release-1.2.1` have not been run.
+- Antennas are not mended by wiring alone. Jumpers on the global routes
+  mended one of the lane's two Metal3 violations, and spare buffers near the
+  loads of long new nets mend the rest (MO-7).
+- Via3 to Metal5 are masks of the fix at the lane, since touched released
+  nets are rerouted whole (MO-8).
+- The lane's spare distance for the kinds the fix took grows past 160 um;
+  the spare check reports those figures and judges only the kinds no fix
+  took (MO-9).
+- The restart flag's clock leaf is rerouted whole with its six sinks (MO-3).
+- The lane's slip mask edges rest on the lane bench, which sign-off leaves
+  out at a release, as the fail mask's do. Four mutant survivors of the
+  seed-6 draws rest on written reasons, and one (the lane trace's `frozen`
+  loaded in odd cycles) is open (`doc/verification.rst`).
+- The ECO netlist step's proof with spares has no selftest of its own; its
+  non-spare path keeps `make eco-netlist-selftest`.
 
 ## Release 1.2
 
