@@ -328,6 +328,28 @@ dict for {name record} $used {
   }
 }
 
+# Put a spare buffer or delay cell between a net and some of its loads
+proc spare_buffer {spare net loads} {
+  global block used reconnected
+  set buffer [find_inst $spare]
+  $buffer setDoNotTouch 0
+  set old [[$buffer findITerm A] getNet]
+  if {$old ne "NULL"} {
+    lappend reconnected [$old getName]
+    $old setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+  }
+  set buffered [odb::dbNet_create $block "${spare}_X"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  dict set used $spare {}
+  lappend reconnected [$net getName]
+}
+
 # Mend hold at the changed inputs with spare delay cells, the nearest unused first
 # Parasitics are estimated from the placement, since the released ones no longer fit the changed nets.
 estimate_parasitics -placement
@@ -398,25 +420,8 @@ foreach pin_name $check_pins {
     lassign [split $pin_name /] inst_name pin_port
     set inst [find_inst $inst_name]
     set spare [nearest_spare delay $inst]
-    set delay [find_inst $spare]
-    $delay setDoNotTouch 0
     set iterm [$inst findITerm $pin_port]
-    set net [$iterm getNet]
-    set delayed [odb::dbNet_create $block "${spare}_X"]
-    foreach delay_pin {A} {
-      set old [[$delay findITerm $delay_pin] getNet]
-      if {$old ne "NULL"} {
-        lappend reconnected [$old getName]
-        $old setDoNotTouch 0
-        [$delay findITerm $delay_pin] disconnect
-      }
-    }
-    $iterm disconnect
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $delayed
-    $iterm connect $delayed
-    dict set used $spare {}
-    lappend reconnected [$net getName]
+    spare_buffer $spare [$iterm getNet] [list $iterm]
     incr delays
     puts [format "metal: %s hold %.3f ns, setup %.3f ns, spare delay cell %s" $pin_name $hold $setup $spare]
   }
@@ -481,25 +486,7 @@ for {set round 0} {$round < 8} {incr round} {
     puts [format "metal: no spare buffer within 50 um of %s, which drives %s" [$driver getName] [$net getName]]
     continue
   }
-  set buffer [find_inst $spare]
-  $buffer setDoNotTouch 0
-  set old [[$buffer findITerm A] getNet]
-  if {$old ne "NULL"} {
-    lappend reconnected [$old getName]
-    $old setDoNotTouch 0
-    [$buffer findITerm A] disconnect
-  }
-  set buffered [odb::dbNet_create $block "${spare}_X"]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  dict set used $spare {}
-  lappend reconnected [$net getName]
+  spare_buffer $spare $net [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
   incr buffers
   estimate_parasitics -placement
   puts [format "metal: %s setup %.3f ns, %s buffers %s (%.0f um)" {*}$worst $spare [$net getName] $length]
@@ -541,20 +528,7 @@ foreach entry [lsort -integer -decreasing -index 0 [lsort -real -decreasing -ind
     puts [format "metal: no spare buffer within %d um of %s, the load of %s (%.0f um)" $reach [$load getName] $name $length]
     continue
   }
-  set buffer [find_inst $spare]
-  $buffer setDoNotTouch 0
-  set old [[$buffer findITerm A] getNet]
-  if {$old ne "NULL"} {
-    lappend reconnected [$old getName]
-    $old setDoNotTouch 0
-    [$buffer findITerm A] disconnect
-  }
-  set buffered [odb::dbNet_create $block "${spare}_X"]
-  [lindex $loads 0] disconnect
-  [lindex $loads 0] connect $buffered
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  dict set used $spare {}
+  spare_buffer $spare $net [lrange $loads 0 0]
   incr split
   puts [format "metal: %s buffers %s (%.0f um) at its load %s" $spare $name [net_length $net] [$load getName]]
 }
@@ -591,23 +565,7 @@ foreach name [lsort -unique [concat [dict keys $pins_before] [lmap net [$block g
     lappend moved [lindex $others 0]
     set others [lrange $others 1 end]
   }
-  set buffer [find_inst $spare]
-  $buffer setDoNotTouch 0
-  set old [[$buffer findITerm A] getNet]
-  if {$old ne "NULL"} {
-    lappend reconnected [$old getName]
-    $old setDoNotTouch 0
-    [$buffer findITerm A] disconnect
-  }
-  set buffered [odb::dbNet_create $block "${spare}_X"]
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  dict set used $spare {}
-  lappend reconnected $name
+  spare_buffer $spare $net $moved
   incr fanout_buffers
   puts "metal: $spare takes [llength $moved] loads of $name, which had $excess over the fanout limit"
 }
