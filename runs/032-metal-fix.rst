@@ -87,7 +87,10 @@ Results
 
 The lane's stage came out byte-identical in three reruns (``metal.odb``
 c3f5a1f0..., filled stream 014fcbb3...), each time in two passes: the first
-leaves the antenna of ``fix_20``, and the second buffers its load first.
+leaves the antenna of ``fix_20``, and the second buffers its load first. The
+stage's four buffer edits were then gathered into one procedure (commit
+ccfe83b), and both levels' ``metal.odb`` came out byte-identical to the signed-off
+ones (top 28798aac...).
 
 =================================  ==========================  ==========================
 Figure                             Lane                        Top
