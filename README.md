@@ -276,7 +276,10 @@ and proofs are patches in `eco/metal/`, applied after release 1.1's, and
 (MO-1 to MO-13). The stage (`flow/metal.tcl`, `flow/metal_route.tcl`,
 `flow/metal_import.tcl`) maps each changed register input onto spares, proves
 the patched netlist equal to the new synthesis before any edit, and routes
-only the changed nets with every other wire held (run 032).
+only the changed nets with every other wire held (run 032). The figures
+below come from the stage of commit bd9b716 in the working build; commit
+ccfe83b gathered its buffer edits into one procedure and gives the same
+databases byte for byte.
 
 | Spares (run 032) | Lane (each of the four) | Top |
 |---|---|---|
