@@ -215,9 +215,9 @@ also runs the mutant proofs of the three designs and their failing cases, finds 
 lane's ECO patch against the released synthesis and shows its proof failing on
 too few simulation vectors (`make eco-netlist-selftest`), and shows its own step
 count failing on a list with a failing step. It prints `ci: N passed, M failed,
-of K steps` and fails unless every listed step passed. It took about 18
-minutes in a clean clone of 0a4d9c4 on 15 cores, beside two 6-thread builds
-(14 of 14 steps passed).
+of K steps` and fails unless every listed step passed. It took about 15
+minutes in a clean clone of 3cef1b0 on 15 cores, beside a 6-thread build
+(16 of 16 steps passed).
 
 `make signoff` builds both levels from a clean checkout to GDS (synthesis,
 floorplan, grid, placement, scan stitching, clock tree, routing, ECO, GDS,
