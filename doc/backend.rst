@@ -659,19 +659,19 @@ takes the nearest unused spare flip-flop to the drivers of its inputs.
 On the release 1.2 databases the step gives the following, and the stage
 stops if the spares it takes are not free.
 
-=====  =======  ==========================================================  =====
-Level  Inputs   Change                                                      Spares
-=====  =======  ==========================================================  =====
-lane   17       ``slip_direction[q]``: a MUX2 ahead of D, selecting the      32
-                old input or the bit itself by ``FAIL_MASK`` bit q;
-                ``slip_seen[q]``: one pin of its last gate, through a NOR2
-                and an inverter with the mask bit; ``evt_slip``: a new OR
-                of the eight masked slips
-top    2, and   ``u_scu_regs.search_restarted_reg`` on spare flip-flop        8
-       one new  ``spare_g16_flop_0``; ``answer_data[3]``: one side pin of
-       register its last gate, the read of ``SEARCH_STATUS`` [3];
-                ``prdata[8]``: the ``ID`` revision on the APB side
-=====  =======  ==========================================================  =====
+=====  =========  ==========================================================  =======
+Level  Inputs     Change                                                      Spares
+=====  =========  ==========================================================  =======
+lane   17         ``slip_direction[q]``: a MUX2 ahead of D, selecting the      32
+                  old input or the bit itself by ``FAIL_MASK`` bit q;
+                  ``slip_seen[q]``: one pin of its last gate, through a
+                  NOR2 and an inverter with the mask bit; ``evt_slip``: a
+                  new OR of the eight masked slips
+top    2, and     ``u_scu_regs.search_restarted_reg`` on spare flip-flop       8
+       one new    ``spare_g16_flop_0``; ``answer_data[3]``: one side pin
+       register   of its last gate, the read of ``SEARCH_STATUS`` [3];
+                  ``prdata[8]``: the ``ID`` revision on the APB side
+=====  =========  ==========================================================  =======
 
 The lane uses 9 INV, 9 NOR2, 8 MUX2, 4 OAI21 and 2 NAND2 of its 195 spare
 gates and flip-flops. The top uses 3 INV, 2 AOI21, 1 MUX2, 1 NAND2 and

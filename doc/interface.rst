@@ -271,8 +271,8 @@ pin in the word of edge ``E+2``
 Write that clears a mask bit               the pin reports again from the word of
                                            edge ``E+2``; the word of ``E+1`` is
                                            still masked
-Mask write while the pin's ``FAIL_STATUS`` the status bit stays set; only a W1C
-bit is set                                 write clears it
+Mask write while the pin's                 the status bit stays set; only a W1C
+``FAIL_STATUS`` bit is set                 write clears it
 W1C clear of ``FAIL_STATUS`` on a masked   the clear wins, since a masked pin
 pin                                        raises no event
 Mask written after a fail has triggered    the post-trigger count and the freeze
