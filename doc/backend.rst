@@ -784,8 +784,8 @@ Item             Kept                                                Goal
 keep             pins, pin order (lane), outline, placement, base
                  layers, clock tree
 layers           TopVia1, TopMetal1, TopVia2, TopMetal2
-except           ``spare_g16_flop_0`` (top): a new sink of the clock
-                 tree, from the spares
+except           ``spare_g16_flop_0`` (top): a new sink of the
+                 clock tree, from the spares
 cells added,                                                         0
 removed, moved
 and resized
