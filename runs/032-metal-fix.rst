@@ -131,5 +131,7 @@ though the restart flag is now in chain 7.
 Excerpts are in ``runs/excerpts/032-metal-signoff.txt`` and the fix's wiring is
 drawn in ``runs/pictures/lane-fix.png`` and ``runs/pictures/top-fix.png``.
 
-Not run: ``make signoff`` in clean clones of a release commit, and
-``signoff run --release`` on either configuration.
+``signoff run --release`` then passed on the working build's layouts:
+``lane_metal`` SIGNOFF PASS with 31 checks and ``scu_metal`` with 33.
+
+Not run: ``make signoff`` in clean clones of a release commit.

@@ -119,9 +119,9 @@ Release 1.2.1 (the metal-only fix on the spare layouts, run 032): both fix
 configurations pass whole in the working build (`lane_metal` and
 `scu_metal`, SIGNOFF PASS), with no cell added, removed, resized or moved,
 the base layers and TopVia1 up unchanged, every own check passing, and the
-plan's review entered as MO-1 to MO-13. It is not yet released: the
-clean-clone runs, `--release` and the tag are open (see Release 1.2.1
-below).
+plan's review entered as MO-1 to MO-13; `--release` passes on both. It is
+not yet released: the clean-clone runs and the tag are open (see Release
+1.2.1 below).
 
 Open: nothing in `signoff/pending`; release 1.2.1's release runs.
 
@@ -317,8 +317,9 @@ The filled streams of the fix in the working build (run 032):
 Open for release 1.2.1:
 
 - It is not yet released: `make signoff` in two clean clones of the release
-  commit, `signoff run --release` on `lane_metal` and `scu_metal` and the tag
-  `release-1.2.1` have not been run.
+  commit has not been run, and the commit is not tagged `release-1.2.1`.
+  `signoff run --release` passes on the working build's layouts
+  (`lane_metal` 31 checks, `scu_metal` 33 checks, run 032).
 - Antennas are not mended by wiring alone. Jumpers on the global routes
   mended one of the lane's two Metal3 violations, and spare buffers near the
   loads of long new nets mend the rest (MO-7).
