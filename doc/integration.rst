@@ -50,7 +50,7 @@ release from software by ``ID`` [11:8]. The restart flag is in ``u_scu_regs``
 as the spare flip-flop ``spare_g16_flop_0``, which your scan patterns see in
 chain 7 between ``u_apb_bridge.u_sync_request.stage1_reg`` and
 ``u_apb_bridge.request_seen_reg``. The spares that the fix took are marked
-in the inventories (the lane's 36 in every lane, the top's 9), and the rest
+in the inventories (the lane's 36 in every lane, the top's 10), and the rest
 stay tied for a later fix.
 
 The timing of release 1.2.1, from its hand-off timing summaries (run 032), in
@@ -77,9 +77,8 @@ sign-off read (run 032)::
     43e69b5cdaeb3bff0e8732199bf3ac8bdba1fd0612eb5f9028477ebfe3ffbb52  build/metal/scu/views/keatite_scu.gds
 
 Metal1 to Metal5 and Via1 to Via4 differ from release 1.2, fill included, at
-both levels; the base layers and TopVia1 up are those of release 1.2. These
-layouts were built and signed off in the working build. The release runs in
-clean clones have not been made, so release 1.2.1 is not yet a release.
+both levels; the base layers and TopVia1 up are those of release 1.2. Two
+builds of the release commit in clean clones gave the same streams (run 033).
 
 Release 1.2
 -----------

@@ -471,3 +471,14 @@ area in um2.
      - 0
      - 140,912
      - 032-metal-fix
+   * - 033
+     - both
+     - 1e1be8a
+     - release 1.2.1: two clean-clone make signoff runs (PASS for releases 1.0.1, 1.1, 1.2 and 1.2.1, identical layouts), --release of lane_metal and scu_metal (PASS)
+     - +0.095
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 140,912
+     - 033-release-1.2.1

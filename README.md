@@ -23,12 +23,14 @@ hook the block up.
 
 ## Targets and results
 
-The latest release is 1.2 (runs 030 and 031): both levels with spare cells
-pass their whole sign-off and `--release`, as do releases 1.0.1 and 1.1 under
-it, from two clean clones. Release 1.2.1, the metal-only fix, passes whole
-sign-off and every own check in the working build (run 032) and awaits its
-release runs. Each release's section below gives its own figures. The table
-here gives the base layouts of release 1.0.1.
+The latest release is 1.2.1 (runs 032 and 033), a metal-only fix on the
+spare layouts of release 1.2. Both of its levels pass their whole sign-off
+and `--release`, as do releases 1.0.1, 1.1 and 1.2 under it, from two clean
+clones with identical layouts. On its layouts the lane meets setup by
++0.016 ns and hold by +0.051 ns, and the top meets setup by +0.095 ns, hold
+by +0.086 ns in func and +0.055 ns in the test modes (run 032). Each
+release's section below gives its own figures. The table here gives the base
+layouts of release 1.0.1.
 
 Both levels pass their whole sign-off on the layouts of release 1.0.1: the lane
 of run 023 and the top of run 026, each `SIGNOFF PASS`, and every own check
@@ -115,35 +117,37 @@ above are unchanged at both levels, fill included, every own check and the
 spare check pass on the spare layouts, and the plan's review is entered as
 SP-1 to SP-9 (see Release 1.2 below).
 
-Release 1.2.1 (the metal-only fix on the spare layouts, run 032): both fix
-configurations pass whole in the working build (`lane_metal` and
+Release 1.2.1 (the metal-only fix on the spare layouts, runs 032 and 033):
+both fix configurations pass whole and at a release (`lane_metal` and
 `scu_metal`, SIGNOFF PASS), with no cell added, removed, resized or moved,
 the base layers and TopVia1 up unchanged, every own check passing, and the
-plan's review entered as MO-1 to MO-13; `--release` passes on both. It is
-not yet released: the clean-clone runs and the tag are open (see Release
-1.2.1 below).
+plan's review entered as MO-1 to MO-13 (see Release 1.2.1 below).
 
-Open: nothing in `signoff/pending`; release 1.2.1's release runs.
+Open: nothing in `signoff/pending`. The open items of each release are
+listed in its section.
 
-Margins that remain thin in the latest release, 1.2 (runs 030 and 031),
-each at its cause:
+Margins that remain thin in the latest release, 1.2.1 (run 032, whose
+layouts run 033 rebuilt byte for byte), each at its cause:
 
-- Lane setup, +0.016 ns (run 030, as in release 1.1's run 028; +0.0126 ns in
-  release 1.0.1's run 023): the capture SRAM's read into `trace_read_data`.
-  The SRAM's clock-to-output at slow takes most of the cycle, and its clock
+- Lane setup, +0.016 ns (as in releases 1.1 and 1.2; +0.0126 ns in release
+  1.0.1's run 023): the capture SRAM's read into `trace_read_data[25]`. The
+  SRAM's clock-to-output at slow takes most of the cycle, and its clock
   already joins the tree three levels above its registers. The lane keeps
-  the placement and routing of run 015 under its ECO and spares.
-- Top setup, +0.087 ns (run 030; +0.091 ns in runs 026 and 028): the loop
-  trace SRAM's read into `answer_data`. The SRAM's clock hangs two levels
-  above the nearest register leaf; clocking it earlier widens the top branch
-  past its 0.8 ns window (0.837 ns in run 018). The spares' tie wiring beside
-  released nets took 4 ps.
-- Top hold in the test modes, +0.053 ns at fast (run 030; +0.054 ns in run
-  026): `prdata[5]_reg` into `scan_lockup_7` in shift. The test-mode repair
-  works to 0.1 ns; at 0.2 ns it took 7.37% of the top's area in hold cells
-  (run 025).
-- Flat setup, +0.016 ns (run 030), on the same capture SRAM path in every
-  lane.
+  the placement and routing of run 015 under its ECO, spares and fix. The
+  fix's wiring took `trace_read_data[23]` from +0.077 to +0.073 ns.
+- Top setup, +0.095 ns (release 1.2: +0.087 ns): the loop trace SRAM's read
+  into `answer_data`. The SRAM's clock hangs two levels above the nearest
+  register leaf, and clocking it earlier widens the top branch past its
+  0.8 ns window (0.837 ns in run 018). The fix took a load off the old read
+  net of `answer_data[3]`.
+- Top hold in the test modes, +0.055 ns at fast (release 1.2: +0.053 ns):
+  `prdata[5]_reg` into `scan_lockup_7` in shift. The test-mode repair
+  works to 0.1 ns, and at 0.2 ns it took 7.37% of the top's area in hold
+  cells (run 025).
+- Flat setup, +0.016 ns, on the same capture SRAM path in every lane.
+- The fix's own slip paths keep more: `evt_slip` +0.653 ns and
+  `slip_direction[0]` +0.949 ns at slow on the hand-off views (release 1.2:
+  +1.627 and +3.137 ns).
 
 Known weaknesses, listed and left as they are:
 
@@ -240,9 +244,9 @@ makes the metal-only fix of release 1.2.1 on the spare layouts and signs off
 `signoff/lane_metal.toml` and `signoff/scu_metal.toml` whole, with every own
 check (`make metal-signoff`). It needs no variable set by hand. Up to the
 spares, at 6 threads, it took 2 h 25 min in a clean clone (8,718 s and
-8,725 s, two such runs side by side, run 031), of which release 1.0.1 alone
-took 58 minutes in run 027; the whole of it, with the fix, has not yet run in
-a clean clone. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
+8,725 s, two such runs side by side, run 031), and with the fix 2 h 45 min
+(9,922 s and 9,945 s, run 033), of which release 1.0.1 alone took 58
+minutes in run 027. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
 the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
 settings.
@@ -263,7 +267,7 @@ change followed: the loop filter registers its scaled terms in stage 3 and each
 launch copy steps its own integer phase (commits d9304ab and ff1dedd), for the
 -5.011 ns setup path of run 012, with the latency kept at 7 cycles.
 
-## Release 1.2.1 (built and signed off in the working build, not yet released)
+## Release 1.2.1
 
 Release 1.2.1 changes three things by wiring alone, on the spare layouts of
 release 1.2: `FAIL_MASK` also leaves out a masked pin's slips, `SEARCH_STATUS`
@@ -309,17 +313,28 @@ and TopVia1 up are held (MO-8).
 | Bench, coverage, mutants | every run passes; 100% of lines and branches; lane 29/30 and 20/20, top 28/30 and 20/20, with seed 6 lane 29/30, top 26/30 | sign-off and `doc/verification.rst`, Release 1.2.1 |
 | Own checks | all pass: flat timing (+0.016, +0.051 ns), branch windows (top 847 flops, edges 6.716 ns apart), clock slew (worst 0.341 ns), hold buffers (lane 3.26%, top 2.58%, counting only used spares), scan shift (unit chains of 902, and 901 for chain 2), shift-mode drop (0.233%), final floorplan, four-state, fill timing, the spare check (36 and 10 used) and the layer comparison (no held layer changed) | run 032 |
 
-The filled streams of the fix in the working build (run 032):
+The filled streams of release 1.2.1, each equal to the file that its
+sign-off read (runs 032 and 033):
 
     b30bdb4db7772c02a43ecb3537232dc6e6cc9d6cd0f74817cdedc7f7264aca2d  build/metal/lane/views/scu_lane.gds
     43e69b5cdaeb3bff0e8732199bf3ac8bdba1fd0612eb5f9028477ebfe3ffbb52  build/metal/scu/views/keatite_scu.gds
 
+Release 1.2.1 is the commit tagged `release-1.2.1`, the one that completes
+this section. Its fix layouts come from the stage of commit bd9b716 (ccfe83b
+gives the same databases), on the spare layouts of release 1.2.
+
+| Check | Result |
+|---|---|
+| `make signoff` in two clean clones, lock beside each, 6 threads | PASS: release 1.0.1 (lane 29 checks, top 32), release 1.1 (`lane_eco` 31, `scu_eco` 33), release 1.2 (`lane_spares` 31, `scu_spares` 33), release 1.2.1 (`lane_metal` 31, `scu_metal` 33), and every own check for all four |
+| Releases 1.0.1, 1.1 and 1.2 rebuilt by those clones | byte-identical filled GDS to runs 027, 029 and 031 at both levels |
+| Fix layouts of the two clones and the working build | byte-identical `metal.odb`, `final.def`, filled GDS, inventories and chain files at both levels |
+| `signoff run signoff/lane_metal.toml --release` | SIGNOFF PASS, 31 checks |
+| `signoff run signoff/scu_metal.toml --release` | SIGNOFF PASS, 33 checks |
+
+Run 033 records these runs. The tools were those of release 1.0.1.
+
 Open for release 1.2.1:
 
-- It is not yet released: `make signoff` in two clean clones of the release
-  commit has not been run, and the commit is not tagged `release-1.2.1`.
-  `signoff run --release` passes on the working build's layouts
-  (`lane_metal` 31 checks, `scu_metal` 33 checks, run 032).
 - Antennas are not mended by wiring alone. Jumpers on the global routes
   mended one of the lane's two Metal3 violations, and spare buffers near the
   loads of long new nets mend the rest (MO-7).
