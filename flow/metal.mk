@@ -125,3 +125,11 @@ metal-views: metal-backend
 	@$(METAL_MAKE) views
 views: metal-views
 endif
+
+# Show that the floorplan check counts a fix's spare flip-flop in its chain: without its scan input it heads a ninth chain
+.PHONY: floorplan-chain-selftest
+floorplan-chain-selftest:
+	scripts/expect_failure.sh $(METAL)/checks/selftest/floorplan_chain.log "chains" \
+	  env CONFIG=$(SCU_CONFIG) OUT_DIR=$(METAL)/scu LANE_VIEWS=$(METAL)/lane/views CHECK_STAGE=final \
+	  CHECK_EDIT=tests/cases/floorplan_spare_flop_head.tcl $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+own-checks-selftest: floorplan-chain-selftest

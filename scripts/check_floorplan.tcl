@@ -495,7 +495,8 @@ if {$stage eq "floorplan"} {
 
 # Count scan chains: a chain starts at each scan flop whose scan input comes from anything but another scan flop
 # Buffers and inverters on the way are looked through, so a head is fed by a port, a lane, or a lockup latch.
-proc scan_source {net} {
+# scan_driver gives the master and the instance that the walk ends on.
+proc scan_driver {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -504,47 +505,69 @@ proc scan_source {net} {
       }
     }
     if {$driver eq ""} {
-      return port
+      return [list port ""]
     }
     set master [[$driver getMaster] getName]
     if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
-      return $master
+      return [list $master [$driver getName]]
     }
     set net [[$driver findITerm A] getNet]
   }
-  return unknown
+  return [list unknown ""]
+}
+# A spare flip-flop is in a chain once a fix has joined it: its scan output feeds another scan flop's scan input,
+# or its own scan input comes from a scan flop. It then counts as a scan flop, and as a head if nothing scan-ready feeds it.
+set feeds_chain [dict create]
+foreach cell $cells {
+  set scan_input [$cell findITerm SCD]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  dict set feeds_chain [lindex [scan_driver [$scan_input getNet]] 1] 1
 }
 set scan_flops 0
 set stitched 0
 set heads 0
 set spare_flops 0
+set spare_chained 0
 foreach cell $cells {
   set scan_input [$cell findITerm SCD]
   if {$scan_input eq "NULL"} {
     continue
   }
+  set net [$scan_input getNet]
+  set source [expr {$net eq "NULL" ? "none" : [lindex [scan_driver $net] 0]}]
   if {[string match spare_* [$cell getName]]} {
-    incr spare_flops
-    continue
+    if {![dict exists $feeds_chain [$cell getName]] && ![string match sg13g2_sdfrb* $source]} {
+      incr spare_flops
+      continue
+    }
+    incr spare_chained
   }
   incr scan_flops
-  set net [$scan_input getNet]
   if {$net eq "NULL"} {
     continue
   }
   incr stitched
-  if {![string match sg13g2_sdfrb* [scan_source $net]]} {
+  if {![string match sg13g2_sdfrb* $source]} {
     incr heads
   }
+}
+proc flops {count} {
+  return [expr {$count == 1 ? "1 spare flop" : "$count spare flops"}]
+}
+set spare_text [expr {$spare_chained ? " ([flops $spare_chained] among them)" : ""}]
+if {$spare_flops} {
+  append spare_text ", [flops $spare_flops] in none"
 }
 if {$scan_flops == 0} {
   result FAIL chains "no scan flops: the flops were not made scan-ready"
 } elseif {$stitched == 0} {
   result OPEN chains "$scan_flops scan flops, none stitched yet, so the $chains_per_level chains are not counted"
 } elseif {$heads != $chains_per_level} {
-  result FAIL chains "$heads chains, not $chains_per_level ($stitched of $scan_flops scan flops stitched)"
+  result FAIL chains "$heads chains, not $chains_per_level ($stitched of $scan_flops scan flops stitched$spare_text)"
 } else {
-  result PASS chains "$heads chains, $stitched of $scan_flops scan flops stitched[expr {$spare_flops ? ", $spare_flops spare flops in none" : ""}]"
+  result PASS chains "$heads chains, $stitched of $scan_flops scan flops stitched$spare_text"
 }
 
 # Sum up
