@@ -8,7 +8,7 @@ CI_OUT := build/ci
 # Run what every landing must pass, one step at a time, and count the steps that passed
 CI_STEPS ?= ci-function ci-eco-function ci-metal-function ci-flow ci-early ci-floorplan ci-selftest four-state \
   four-state-selftest mutant-proofs mutant-proofs-selftest eco-mutant-proofs eco-mutant-proofs-selftest metal-mutant-proofs \
-  eco-netlist-selftest ci-count-selftest
+  eco-netlist-selftest antenna-strict-selftest ci-count-selftest
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

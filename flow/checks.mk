@@ -132,3 +132,21 @@ floorplan-final:
 # Check that no control output is unknown after reset, on the signed-off netlists
 four-state-final:
 	scripts/four_state.sh build/fourstate/final $(SCU_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.v
+
+# ---------------------------------------------------------------------------
+# Antennas with diode credit by size, on both filled streams (not part of make signoff)
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict:
+	@status=0; \
+	$(RUN) antenna-strict $(CHECKS)/antenna_lane.log scripts/antenna_strict.sh $(CHECKS)/antenna/lane \
+	  $(LANE)/views/scu_lane.gds scu_lane || status=1; \
+	$(RUN) antenna-strict $(CHECKS)/antenna_scu.log scripts/antenna_strict.sh $(CHECKS)/antenna/scu \
+	  $(SCU)/views/keatite_scu.gds keatite_scu || status=1; \
+	exit $$status
+
+# Show that it fails on a gate with a long wire and no diode
+antenna-strict-selftest:
+	@mkdir -p build/antenna
+	klayout -b -r tests/cases/antenna_long_wire.py -rd out=build/antenna/long_wire.gds
+	scripts/expect_failure.sh build/antenna/selftest.log "Ant.b_Metal1" \
+	  scripts/antenna_strict.sh build/antenna/long_wire build/antenna/long_wire.gds antenna_long_wire

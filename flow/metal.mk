@@ -133,3 +133,21 @@ floorplan-chain-selftest:
 	  env CONFIG=$(SCU_CONFIG) OUT_DIR=$(METAL)/scu LANE_VIEWS=$(METAL)/lane/views CHECK_STAGE=final \
 	  CHECK_EDIT=tests/cases/floorplan_spare_flop_head.tcl $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 own-checks-selftest: floorplan-chain-selftest
+
+# Show that the netlist step's proof stops a patch on the spares that is read from too few vectors (about 10 minutes)
+# The step retries with each counterexample, and fails once twenty are in.
+.PHONY: metal-netlist-selftest
+metal-netlist-selftest:
+	scripts/expect_failure.sh $(METAL)/checks/selftest/metal_netlist.log "differs" python3 flow/eco_netlist.py \
+	  --start $(METAL)/lane/eco/start.v --synth $(METAL)/lane/synth.v --masters $(METAL)/lane/eco/masters.txt \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --inserted-port 'scan_out*' --inserted-pin 'u_lane*/scan_in*' \
+	  --spares $(SPARES)/lane/views/spares.csv --prefix fix --locations $(METAL)/lane/eco/locations.txt \
+	  --vectors 8 --work $(METAL)/checks/selftest/metal_netlist --out $(METAL)/checks/selftest/metal_netlist/edits.tcl \
+	  --report $(METAL)/checks/selftest/metal_netlist/report.txt
+own-checks-selftest: metal-netlist-selftest
+
+# The stricter antenna check on release 1.2.1's streams
+.PHONY: metal-antenna-strict
+metal-antenna-strict:
+	@$(METAL_MAKE) antenna-strict
