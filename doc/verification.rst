@@ -652,9 +652,10 @@ bench patch unchanged in content, with its line numbers moved to match.
 The bench keeps its 12 runs. The slip mask sequence ends the ``slip`` run and
 the restart flag sequence ends the ``search`` run. Every ``ID`` read in every
 run is compared with 0x4B530101, or with 0x4B530100 while the core is in
-reset. The lane bench runs its slip mask sequence after the fail mask
-sequence, in its one run (``+test=fail_mask``). It has no test name of its
-own, so the lane configuration needs no more plusargs for it.
+reset. The lane bench runs its slip mask sequence and then its trace freeze
+sequence (see Trace freeze at the lane bus) after the fail mask sequence, in
+its one run (``+test=fail_mask``). Neither has a test name of its own, so the
+lane configuration needs no more plusargs for them.
 
 How the model follows the changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,12 +919,16 @@ covers each:
        ``PHASE`` 31, where it is captured bit 3 of the pin (``pin5 7/f``).
    * - Lane trace ``frozen`` loaded in odd cycles too
      - lane, 6
-     - open
-     - Not equivalent. ``frozen`` then changes one cycle early at a freeze
-       or a rearm, in a cycle without a write slot, so only a
-       ``TRACE_POINTER`` read in that one cycle shows it. The unit's ports
-       don't show the cycle of a freeze, and the lane bench, which drives
-       ``trace_freeze`` itself, has no such read.
+     - run
+     - The lane bench's trace freeze sequence, in its ``fail_mask`` run (see
+       Trace freeze at the lane bus). ``frozen`` changes one cycle early at
+       a freeze or a rearm sampled in an odd cycle, and only a
+       ``TRACE_POINTER`` read in that even cycle shows it. On a scratch copy
+       with the ``if (!odd)`` guard removed, 10 of the sequence's 118 reads
+       fail, each in such a cycle (``TRACE_POINTER in the even cycle after
+       edge 822 (R 820, F 821) reads 000000c5, frozen 0 pointer 197,
+       expected frozen 1 pointer 197``). The unit's ports still don't show
+       it, and sign-off leaves the lane bench out at a release.
    * - Lane trace ``freeze_seen`` never reset (control)
      - lane, 6
      - proof
@@ -1015,17 +1020,77 @@ mutant given as ``MUTANT_FILE`` and failed: ``scan_clock_previous`` loaded
 with 0, the settle count reset to 8, and ``freeze_seen`` reset to 1. Those
 mutants were made in a working folder and are not in ``tests/cases``.
 
+Trace freeze at the lane bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane bench models the trace writer as the specification gives it
+(*Keatite-SCU specification*, sections Resets and Traces and freeze). The
+lane leaves reset after the first edge that samples ``rst_n`` high, and the
+cycle after that edge is the even half of pair 0. The writer registers
+``trace_freeze`` and decides each pair by the request it sees in the pair's
+even cycle, and ``TRACE_POINTER`` [8] shows that decision from the pair's
+odd cycle on. A ``TRACE_POINTER`` read sampled at edge ``k`` answers at
+``k+1`` with the value of the cycle after ``k``. With ``R`` the first edge
+that samples the request high and ``F`` the first that samples it low, the
+timing is:
+
+=========================  ==========================  ===========================
+Edge and the cycle after   ``TRACE_POINTER`` [8] new   Pointer
+it                         from the cycle after
+=========================  ==========================  ===========================
+``R``, even cycle          ``R+1``                     last step at ``R``
+``R``, odd cycle           ``R+2``                     last step at ``R+1``
+``F``, even cycle          ``F+1``                     first step at ``F+2``
+``F``, odd cycle           ``F+2``                     first step at ``F+3``
+=========================  ==========================  ===========================
+
+A request of one cycle sampled at an ``R`` that starts an odd cycle freezes
+no pair, and [8] stays 0. The survivor ``frozen`` loaded in odd cycles shows
+the new [8] one cycle early in the odd rows, from the cycle after ``R+1`` or
+``F+1``. That cycle is even, has no write slot, and the pointer is the same.
+
+The sequence ends the ``fail_mask`` run, after the slip mask. It raises the
+request for 1, 2, 3, 4 and 9 cycles, from an ``R`` that starts an even and
+an odd cycle, and reads ``TRACE_POINTER`` in every second cycle from
+``R-3`` to ``F+4``, once starting at ``R-3`` and once at ``R-2``, so that
+each cycle around each change is read. Each of its 118 reads in 20 cases
+compares all 32 bits of the word with the model. Each case prints the cycles that were frozen and
+the pointer, and a mismatch prints the cycle, its parity, ``R``, ``F``, and
+the value read and expected.
+
+=====================================  ==========================================================
+Lane bench run ``+test=fail_mask``     Result
+=====================================  ==========================================================
+release 1.2.1 copy                     ``BENCH PASS``, every read as in the table above
+scratch copy without ``if (!odd)``     ``BENCH FAIL with 10 errors``, one in the even cycle after
+                                       each ``R`` and each ``F`` in an odd cycle
+=====================================  ==========================================================
+
+Built with sign-off's Verilator options, the lane bench takes about 15 s to
+build and under 0.1 s to simulate its 8.7 us. ``signoff
+run signoff/lane_metal.toml --only bench,coverage`` passes on the copy,
+with the unit's 12 runs unchanged and the lane bench's run at
+``BENCH PASS``, lines and branches at 100% (266 and 119), in about 2
+minutes. The coverage check runs the lane bench, and you can repeat its run
+with the ``.log.cmd`` file beside the run's log.
+
+``signoff run signoff/lane_metal.toml --only mutants --seed 6`` on the copy
+draws this survivor as ``u_trace.odd`` stuck at 0 as the condition of
+``frozen <= freeze_seen``, and the lane bench's run now catches it. The draw
+catches 30 of 30, and 19 of 20 in control logic, where ``freeze_seen`` never
+reset survives as before and has its proof. By the unit's bench alone it
+still catches 28 and 19. The draw took about 3 minutes on two cores.
+
 Still open:
 
-* The lane trace ``frozen`` loaded in odd cycles has no run, proof or
-  equivalence. It changes what the ports show only in a timing that no run
-  reaches.
 * The clock switch, ``request_address``, hold gate and ``u_sync_busy``
   survivors rest on the reasons above, not on a run or a proof.
 * Sign-off still counts every proved survivor as a survivor, so its scores
   are those in the table.
-* The slip mask's edges at the lane bus, like the fail mask's, rest on the
-  lane bench, which does not count at a release.
+* The slip mask's edges at the lane bus and the cycle of
+  ``TRACE_POINTER`` [8] at a freeze or a rearm, like the fail mask's edges,
+  rest on the lane bench, which does not count at a release (``signoff run
+  --release``).
 * The new sequences have not run on a netlist.
 
 Surviving mutants

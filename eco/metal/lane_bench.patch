@@ -193,7 +193,109 @@
      if (reg_rsp_valid !== 0) error($sformatf("word %h answered in the edge that sampled it", addr));
  
      @(negedge clk);
-@@ -376,6 +466,152 @@
+@@ -233,6 +323,101 @@
+     if (v !== 0) error($sformatf("write to trace word %h answers %h, expected 0", addr, v));
+   endtask
+ 
++  // Trace freeze
++
++  // Trace writer reference. The lane leaves reset after the first edge that samples rst_n high, and the cycle
++  // after that edge is the even half of pair 0. The writer registers trace_freeze, decides each pair at the end
++  // of its even cycle and shows that decision as frozen until the next pair's, so frozen changes one or two
++  // cycles after the edge that samples a new level.
++  bit        writer_released = 0;
++  bit        writer_odd = 0;
++  bit        writer_freeze = 0;
++  bit        writer_frozen = 0;
++  bit [7:0]  writer_pointer = '0;
++  bit        cycle_odd [HISTORY];
++  bit [8:0]  pointer_word [HISTORY];
++  int        freeze_from = -1;
++  int        freeze_to = -1;
++
++  always @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      writer_released <= 0;
++      writer_odd <= 0;
++      writer_freeze <= 0;
++      writer_frozen <= 0;
++      writer_pointer <= '0;
++    end else if (!writer_released) begin
++      writer_released <= 1;
++    end else begin
++      writer_odd <= !writer_odd;
++      writer_freeze <= trace_freeze;
++      if (!writer_odd) writer_frozen <= writer_freeze;
++      if (writer_odd && !writer_frozen) writer_pointer <= writer_pointer + 1'b1;
++    end
++  end
++
++  // Drive the freeze request for edges freeze_from to freeze_to - 1, and keep the word of each cycle
++  always @(negedge clk) begin
++    trace_freeze = edge_count + 1 >= freeze_from && edge_count + 1 < freeze_to;
++    cycle_odd[slot(edge_count)] = writer_odd;
++    pointer_word[slot(edge_count)] = {writer_frozen, writer_pointer};
++  end
++
++  int pointer_reads = 0;
++
++  function automatic string parity(int k);
++    return cycle_odd[slot(k)] ? "odd" : "even";
++  endfunction
++
++  // Read TRACE_POINTER in the cycle after edge k and compare it with the reference of that cycle
++  task automatic pointer_check(int k, int rise, int fall);
++    bit [31:0] value;
++    bit [8:0] expected;
++    request(0, TRACE_POINTER, 0, value, k);
++    expected = pointer_word[slot(k)];
++    pointer_reads++;
++    if (value !== {23'b0, expected})
++      error({$sformatf("TRACE_POINTER in the %s cycle after edge %0d (R %0d, F %0d) reads %h, ", parity(k), k, rise,
++                       fall, value),
++             $sformatf("frozen %b pointer %0d, expected frozen %b pointer %0d", value[8], value[7:0], expected[8],
++                       expected[7:0])});
++  endtask
++
++  // Raise the freeze request at an edge R that starts a cycle of the given parity, lower it at F = R + length,
++  // and read TRACE_POINTER in every second cycle from R-3 to F+4
++  task automatic freeze_case(bit odd_rise, int length, int phase);
++    int rise, fall, first = -1, last = -1;
++    rise = edge_count + 8;
++    if ((writer_odd ^ (rise - edge_count) % 2) != odd_rise) rise++;
++    fall = rise + length;
++    freeze_from = rise;
++    freeze_to = fall;
++    for (int k = rise - 3 + phase; k <= fall + 4; k += 2) pointer_check(k, rise, fall);
++    while (edge_count < fall + 6) @(negedge clk);
++    for (int k = rise - 3; k <= fall + 4; k++)
++      if (pointer_word[slot(k)][8]) begin
++        if (first < 0) first = k;
++        last = k;
++      end
++    if (first < 0)
++      note($sformatf("R %0d in an %s cycle, F R+%0d, reads from R%0d: never frozen, pointer %0d at F+4", rise,
++                     parity(rise), length, phase - 3, pointer_word[slot(fall + 4)][7:0]));
++    else
++      note({$sformatf("R %0d in an %s cycle, F R+%0d in an %s cycle, reads from R%0d: ", rise, parity(rise), length,
++                      parity(fall), phase - 3),
++            $sformatf("frozen after R+%0d to F+%0d at pointer %0d, pointer %0d at F+4", first - rise, last - fall,
++                      pointer_word[slot(first)][7:0], pointer_word[slot(fall + 4)][7:0])});
++  endtask
++
++  task automatic test_trace_freeze();
++    int lengths [5] = '{1, 2, 3, 4, 9};
++    note("trace freeze: TRACE_POINTER read in every cycle around the rise at edge R and the fall at edge F");
++    foreach (lengths[i])
++      for (int odd_rise = 0; odd_rise < 2; odd_rise++)
++        for (int phase = 0; phase < 2; phase++) freeze_case(odd_rise, lengths[i], phase);
++    note($sformatf("trace freeze: %0d TRACE_POINTER reads checked", pointer_reads));
++  endtask
++
+   task automatic idle(int n);
+     repeat (n) @(negedge clk);
+   endtask
+@@ -376,6 +561,152 @@
      reg_req_addr = '0;
    endtask
  
@@ -346,11 +448,12 @@
    // Run
    initial begin
      real watchdog_ns = 100_000;
-@@ -391,6 +627,7 @@
+@@ -391,6 +722,8 @@
      join_none
      note($sformatf("clk %0.3f ns", clk_period));
      test_fail_mask();
 +    test_slip_mask();
++    test_trace_freeze();
      finish();
    end
  

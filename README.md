@@ -331,8 +331,10 @@ Open for release 1.2.1:
 - The restart flag's clock leaf is rerouted whole with its six sinks (MO-3).
 - The lane's slip mask edges rest on the lane bench, which sign-off leaves
   out at a release, as the fail mask's do. Four mutant survivors of the
-  seed-6 draws rest on written reasons, and one (the lane trace's `frozen`
-  loaded in odd cycles) is open (`doc/verification.rst`).
+  seed-6 draws rest on written reasons. The lane trace's `frozen` loaded in
+  odd cycles is caught only by the lane bench's trace freeze sequence, so it
+  too is left out at a release (*Keatite-SCU verification*, Trace freeze at
+  the lane bus).
 - The ECO netlist step's proof with spares has no selftest of its own; its
   non-spare path keeps `make eco-netlist-selftest`.
 

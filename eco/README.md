@@ -70,7 +70,7 @@ patches and then these, in name order, so the release 1.1 copy in
 | `metal/rtl.patch` | slip flags of the lane, the restart flag in the top's register block, and the revision in the APB slave's `ID` word |
 | `metal/bench.patch` | reference model and testbench for the three changes, one run or sequence for each case of the interface tables |
 | `metal/gaps_bench.patch` | runs that catch release 1.2's survivors of the mutant draws with seeds 4 and 5 |
-| `metal/lane_bench.patch` | the slip mask's lane bus edges in the lane bench |
+| `metal/lane_bench.patch` | the slip mask's lane bus edges in the lane bench, and a trace freeze sequence that reads `TRACE_POINTER` in every cycle around a freeze and a rearm |
 | `metal/verif.patch` | proofs for survivors that no run can catch |
 
 The stage (`flow/metal.tcl`, `flow/metal_route.tcl`, `flow/metal_import.tcl`,
