@@ -933,12 +933,14 @@ covers each:
        as asserted with the core's, as ``scu12`` does.
    * - Clock switch ``apb_enable_seen`` inverted
      - top, 6
-     - reason
-     - Equivalent in func, as ``apb_enable_seen_stage1`` in Release 1.2.1:
-       release 1.2's open mutant gaps. Its only reader is the core side's
+     - proof
+     - Proof ``switch_enable_seen``. Its only reader is the core side's
        enable, ``select_core && !apb_enable_seen``, and ``select_core`` is
-       ``test_mode``. In test mode the mutant only keeps the top branch from
-       the APB side, which then holds chain data until ``presetn``.
+       ``test_mode``, so the core enable stays 0 in func and the switch's
+       clock is the same. The proof holds ``test_mode`` at 0. In test mode
+       the mutant only keeps the top branch from the APB side, which then
+       holds chain data until ``presetn``, and that part still rests on this
+       reason.
    * - ``!rearm`` stuck at 0 in the trigger
      - top, 6
      - run
@@ -952,37 +954,40 @@ covers each:
        14 as bit 2 (``pin8 e/a``).
    * - Bridge ``request_address`` never reset
      - top, 6
-     - reason
-     - Equivalent. The address is loaded at every accept, at the same edge
-       as ``request_valid``, and the top registers and the lane bus master
-       take it only with ``request_valid``. The loop trace takes it only
-       with its read request or a read pending, both reset with the core,
-       and otherwise it only drives the address of an SRAM read that no
-       output uses.
+     - proof
+     - Proof ``bridge_request_address``. The address is loaded at every
+       accept, at the same edge as ``request_valid``, and from a core reset
+       to the first accept no request is in flight. The top registers and
+       the lane bus master take it only with ``request_valid``, and the loop
+       trace only with its read request or a read pending. The proof puts
+       the APB slave, top registers, loop trace and lane bus master around
+       each bridge and compares all their outputs and SRAM accesses.
    * - Scan enable stuck at 1 at the bridge's hold gate
      - top, 6
-     - reason
-     - Equivalent under the APB protocol. The held request then loads
-       ``paddr``, ``pwdata`` and ``pwrite`` at every ``pclk`` edge, but the
-       bus holds them from the setup phase until ``pready``, and the core
-       side takes them at its accept, before ``pready``. ``presetn`` closes
-       the clock switch's APB gate at once, so a transfer that it cuts off
-       leaves the held values as they were. A ``reset_apb`` sequence that
-       moved the bus to a write of ``SEARCH_QUIET`` as ``presetn`` cut a
-       write off did not catch this mutant on a scratch copy, and was not
-       kept.
+     - proof
+     - Proof ``bridge_hold_gate``, under the APB protocol. The held request
+       then loads ``paddr``, ``pwdata`` and ``pwrite`` at every ``pclk``
+       edge, but the bus holds them from the setup phase until the master
+       sees ``pready``, and the core side takes them while it still sees the
+       request. ``presetn`` closes the clock switch's APB gate at once, so a
+       transfer that it cuts off leaves the held values as they were until
+       the switch opens again. The proof has the APB reset synchronizer and
+       the clock switch of the top in front of the slave and bridge.
    * - Bridge ``u_sync_busy`` stage 1 stuck at 0
      - top, 6
-     - reason
-     - Not observable with the specified reset lengths. The busy flag keeps
-       a new request back only after ``presetn``, while a request that the
-       reset cut off still runs on the core side. A ``presetn`` of at least
-       8 ``pclk`` cycles outlasts every core request (the longest, a lane
-       trace read, takes 6 wait states in ``reset_apb``), so the core side
-       is idle when the ready status is seen again. ``reset_apb`` puts
-       ``presetn`` in every cycle of that read and of three other
-       transfers. This is not proved, because the proofs give the APB side
-       a clock of any speed.
+     - open
+     - Observable, so the earlier reason does not hold. The busy flag also
+       keeps the slave from answering a core register locally while the
+       ready status still has its reset value 0. With the mutant the flag
+       reads idle from the first APB edge after ``presetn``, one edge before
+       the ready status is seen, so an access already in its access phase
+       then is answered at once with PSLVERR although the core is ready.
+       The design holds it with wait states and runs it, as the interface
+       asks (*Keatite-SCU interface*, APB3 behaviour). In ``reset_apb`` with
+       this mutant on, 28 reads of ``NOMINAL_PHASE`` that start as
+       ``presetn`` rises end with PSLVERR, and none do without it. The run
+       still passes, because the bench takes an error within 16 cycles of a
+       ``presetn`` rise as a readiness change and only notes it.
    * - Tracker votes kept with ``LANE_CTRL.track`` 0 (lane 1 pin 4)
      - top, 6
      - run
@@ -1009,19 +1014,92 @@ covers each:
 
 The proofs ``scan_clock_previous``, ``scan_settle_count`` and
 ``trace_freeze_seen`` are new in ``eco/metal/verif.patch`` and in the list of
-``verif/mutants/run_proofs.sh``. On the copy, ``verif/mutants/run_proofs.sh
-OUT`` passes all 14 proofs. Each new proof was run once with an observable
-mutant given as ``MUTANT_FILE`` and failed: ``scan_clock_previous`` loaded
-with 0, the settle count reset to 8, and ``freeze_seen`` reset to 1. Those
-mutants were made in a working folder and are not in ``tests/cases``.
+``verif/mutants/run_proofs.sh``. Each was run once with an observable mutant
+given as ``MUTANT_FILE`` and failed: ``scan_clock_previous`` loaded with 0,
+the settle count reset to 8, and ``freeze_seen`` reset to 1. Those mutants
+were made in a working folder and are not in ``tests/cases``.
+
+The proofs ``switch_enable_seen``, ``bridge_request_address`` and
+``bridge_hold_gate`` follow in the same patch and list. Their mutants in
+``verif/mutants/mutate.py`` are made as the seed-6 draw makes them. The reader
+of ``apb_enable_seen`` is inverted, ``request_address`` moves to a register
+of its own on the capture clock without a reset, and the hold gate's test
+enable is tied to 1. On the copy, ``verif/mutants/run_proofs.sh OUT`` passes
+all 17 proofs in about 20 seconds.
+
+Each new proof was also run once with an observable mutant given as
+``MUTANT_FILE``, made in a working folder and not committed, and its base
+case failed. A copy of each proof without its lemmas, run as a bounded check
+on the same mutant, shows the claim itself failing.
+
+======================  =====  =========  ==================================  ===========================
+Proof                   Depth  Time       Observable mutant                   Base case on it
+======================  =====  =========  ==================================  ===========================
+switch_enable_seen      16     under 1 s  ``select_core`` inverted at the     fails at step 9, claim
+                                          core side's enable                  alone at step 12
+bridge_request_address  12     3 s        ``request_address`` never reset,    fails at step 9, claim
+                                          bit 0 loaded as 0                   alone at step 9
+bridge_hold_gate        20     2 s        hold gate enable tied to 0          fails at step 18, claim
+                                                                              alone at step 23
+======================  =====  =========  ==================================  ===========================
+
+The new proofs take these inputs beyond those that every proof takes (see
+Surviving mutants). Each stands for what the top gives the blocks in func.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Proof
+     - Assumption
+     - Reason
+   * - ``switch_enable_seen``
+     - ``select_core`` (``test_mode``) is 0. ``pclk``, the top branch clock
+       and the APB reset have any timing, and every clock is low in the
+       first step.
+     - ``test_mode`` is static and 0 in func, and you must reset both sides
+       after a scan sequence (*Keatite-SCU specification*, Modes and State
+       after a scan sequence). ``scan_en`` does not reach the switch. The
+       solver's ``clk`` also starts low, and a gate latch that starts closed
+       would hold a power-up value of its own in each copy.
+   * - ``bridge_request_address``
+     - Lanes answer each request once, at most 8 cycles later, and reset
+       with the core, as in ``scu12``. The ready flag, the APB clock and the
+       APB reset have any timing, the APB inputs change at APB edges, and
+       the trace writers' reset is released no earlier than the core's. The
+       scan enable is 0.
+     - The lane bus as the interface describes it (*Keatite-SCU
+       interface*, Lane bus). The top takes the writers' reset and the
+       ready flag from its reset pipeline, which leaves reset after the
+       core, and the internal scan enable is 0 in func.
+   * - ``bridge_hold_gate``
+     - A transfer holds ``psel``, ``paddr``, ``pwrite`` and ``pwdata`` from
+       its setup phase until the master sees ``pready``, and anything may
+       change while ``presetn`` is low. ``test_mode`` is 0, both resets are
+       low in the first step, the core side answers and reports ready at
+       any time, and ``pclk`` and ``presetn`` have any timing.
+     - The port follows APB3 (*Keatite-SCU interface*, APB3 behaviour), and
+       a master is reset with ``presetn``. The APB side has no defined state
+       before its first reset, as the core has none before ``rst_n``.
+       ``pclk`` changes only between solver steps, so its period is at
+       least one ``clk`` period. That matters where the free ready flag ends
+       a transfer with PSLVERR while the core side still takes it. The core
+       side takes the request within two ``clk`` edges, and the held values
+       stay until the second APB edge after the transfer ends. The
+       specification's ``pclk`` is 20 ns against 7.5 ns (*Keatite-SCU
+       specification*, Clocks).
 
 Still open:
 
 * The lane trace ``frozen`` loaded in odd cycles has no run, proof or
   equivalence. It changes what the ports show only in a timing that no run
   reaches.
-* The clock switch, ``request_address``, hold gate and ``u_sync_busy``
-  survivors rest on the reasons above, not on a run or a proof.
+* The bridge's ``u_sync_busy`` stage 1 stuck at 0 is observable at the
+  ports but survives. The ``reset_apb`` run shows its PSLVERR and accepts
+  it, so catching it needs a bench that expects no error from a ready core
+  after ``presetn``.
+* The clock switch survivor is proved in func only. In test mode it rests on
+  the reason above.
 * Sign-off still counts every proved survivor as a survivor, so its scores
   are those in the table.
 * The slip mask's edges at the lane bus, like the fail mask's, rest on the

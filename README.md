@@ -330,9 +330,14 @@ Open for release 1.2.1:
   took (MO-9).
 - The restart flag's clock leaf is rerouted whole with its six sinks (MO-3).
 - The lane's slip mask edges rest on the lane bench, which sign-off leaves
-  out at a release, as the fail mask's do. Four mutant survivors of the
-  seed-6 draws rest on written reasons, and one (the lane trace's `frozen`
-  loaded in odd cycles) is open (`doc/verification.rst`).
+  out at a release, as the fail mask's do. Of the four mutant survivors of
+  the seed-6 draws that rested on written reasons, three now have proofs
+  (the clock switch's in func only). The fourth, the bridge's `u_sync_busy`
+  stage 1 stuck at 0, is observable, since an access that starts as
+  `presetn` rises then ends with PSLVERR, but `reset_apb` accepts that. It
+  and the lane trace's `frozen` loaded in odd cycles are open
+  (*Keatite-SCU verification*, Release 1.2.1: slip mask, restart flag and
+  revision).
 - The ECO netlist step's proof with spares has no selftest of its own; its
   non-spare path keeps `make eco-netlist-selftest`.
 
