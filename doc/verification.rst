@@ -78,6 +78,14 @@ silently.
    * - How the branch gates close when ``test_mode`` rises
      - For a few cycles the bench accepts any set of branches stepping and
        prints which ones did.
+   * - PSLVERR near a change of the core's readiness, and right after
+       ``presetn``
+     - PSLVERR on a core register is noted, not failed, when the model's
+       ready flag changes between 16 ``clk`` cycles before the access starts
+       and its end, or when the access starts in the cycle in which
+       ``presetn`` rises. ``ID`` [0] is not judged for 16 ``clk`` cycles
+       after ``presetn`` rises. See Release 1.2.1, First access after
+       ``presetn``.
 
 Runs
 ----
@@ -155,10 +163,11 @@ Runs
    * - ``reset_apb``
      - ``presetn`` alone for exactly 8 ``pclk`` cycles, asserted in each cycle
        of a transfer in turn (lane trace read, lane register, top register,
-       write), with an access started in the first cycle after it rises that
-       must not return the old access's data. ``pready``, ``pslverr`` and
-       ``prdata`` stay 0 while ``presetn`` is low. Capture is compared all the
-       way through.
+       write). The next access starts as ``presetn`` rises or one to three
+       cycles later, in turn. It must not return the old access's data, and
+       with the core ready it must not end with PSLVERR unless it started as
+       ``presetn`` rose. ``pready``, ``pslverr`` and ``prdata`` stay 0 while
+       ``presetn`` is low. Capture is compared all the way through.
      - Resets
    * - ``reset_both``
      - Random inputs and bus activity before any reset, then both resets
@@ -806,6 +815,75 @@ Tracker votes kept while tracking is off,    bench: ``deskew``                  
 cleared only by a step                                                           ``the model holds 00000018``
 ===========================================  ==================================  ======================================================
 
+First access after ``presetn``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface allows PSLVERR only for an unmapped address and for a core
+register while the core is in reset, and it holds the first access after
+``presetn`` with wait states until the core side of the bridge is seen idle
+(*Keatite-SCU interface*, APB3 behaviour). ``presetn`` resets the APB side
+alone, its copy of the ready status included, and the core keeps running
+(*Keatite-SCU specification*, Resets). With the core ready, an access to a
+core register after ``presetn`` therefore waits and then ends without
+PSLVERR.
+
+Two windows stay open. The interface lets the first access start in the
+cycle after ``presetn`` rises, so an access that starts in the cycle of the
+rise itself has no specified outcome. A change of the core's readiness
+reaches the APB side through a two-flop synchronizer on ``pclk``, which is
+asynchronous to ``clk`` (*Keatite-SCU specification*, Clocks and Resets), so
+an access near it may end either way (*Keatite-SCU interface*, Where
+requests meet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access to a core register
+     - What the bench does with PSLVERR
+   * - Core ready, started in the cycle after ``presetn`` rises or later
+     - fails the run
+   * - Started in the cycle in which ``presetn`` rises
+     - notes it
+   * - Readiness changed between 16 ``clk`` cycles before the start and the
+       end
+     - notes it, as before
+   * - Core in reset
+     - expects it, with ``prdata`` 0, as before
+
+Before this check the bench took any PSLVERR within 16 ``clk`` cycles after
+a ``presetn`` rise as a readiness change and only noted it. ``ID`` is
+answered on the APB side and shows the ready status in bit 0. The interface
+gives no value for that status between ``presetn`` and the next time the
+core's flag is taken, so bit 0 is still not judged for 16 ``clk`` cycles
+after the rise.
+
+``reset_apb`` used to start every access after ``presetn`` as it rose. It
+now starts it as ``presetn`` rises or one, two or three ``pclk`` cycles
+later, in turn over its 36 cases (nine cycles of the old transfer, four
+kinds). The check and the starts are in ``eco/metal/gaps_bench.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Design
+     - ``reset_apb``
+     - First error
+   * - Release 1.2.1 RTL
+     - passes, no PSLVERR after ``presetn``
+     - \-
+   * - Bridge ``u_sync_busy`` stage 1 stuck at 0 (mutant 23 of the top's
+       seed-6 draw)
+     - fails, stopped after 20 errors
+     - ``APB read 000c answered with pslverr after presetn, with the core
+       ready`` at 3047.8 ns
+
+With the mutant, every one of the first 26 cases ended with PSLVERR before
+the run stopped. The 20 errors are the cases that started one to three
+cycles after the rise, and the six that started as ``presetn`` rose were
+noted.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -885,9 +963,31 @@ top    6     23           26           17           18
 
 By the unit's bench alone the lane catches 29 of 30 and 20 of 20 with
 sign-off's draw, and 28 of 30 and 19 of 20 with seed 6 (26 and 19 before).
-Every draw now passes the bars of 85% and 70%, the top's seed 6 with 26 of 30
-(86.7%). No mutant of the three changes survives. The survivors and what
-covers each:
+No mutant of the three changes survives.
+
+The check of the first access after ``presetn`` came after these draws. With
+it, each draw ran again with ``signoff run CONFIG --only mutants -j 2``, once
+without ``--seed`` and once with ``--seed 6``, on a fresh ``make
+metal-source`` copy in ``build/metal/src``. The lane's figures include the
+lane bench, as above.
+
+=====  ====  ===========  ===========  =======
+Level  Seed  All          Control      Time
+=====  ====  ===========  ===========  =======
+lane   own   29           20           171 s
+lane   6     29           19           151 s
+top    own   28           20           220 s
+top    6     27           18           312 s
+=====  ====  ===========  ===========  =======
+
+Every draw passes the bars of 85% and 70%, the top's seed 6 with 27 of 30
+(90%). The lane's scores are unchanged, also by the unit's bench alone. The
+top's seed-6 draw with the bench before the check gave 26 and 18 on the
+same RTL, and of its mutants only number 23 went from survivor to caught,
+by ``reset_apb``. On the new copy ``signoff run signoff/scu_metal.toml
+--only bench,coverage`` passes with all 12 runs and 100% of lines (747 of
+747) and branches (294 of 294), and ``signoff run signoff/lane_metal.toml
+--only bench`` passes. The survivors and what covers each:
 
 .. list-table::
    :header-rows: 1
@@ -975,19 +1075,16 @@ covers each:
        the clock switch of the top in front of the slave and bridge.
    * - Bridge ``u_sync_busy`` stage 1 stuck at 0
      - top, 6
-     - open
-     - Observable, so the earlier reason does not hold. The busy flag also
-       keeps the slave from answering a core register locally while the
-       ready status still has its reset value 0. With the mutant the flag
-       reads idle from the first APB edge after ``presetn``, one edge before
-       the ready status is seen, so an access already in its access phase
-       then is answered at once with PSLVERR although the core is ready.
-       The design holds it with wait states and runs it, as the interface
-       asks (*Keatite-SCU interface*, APB3 behaviour). In ``reset_apb`` with
-       this mutant on, 28 reads of ``NOMINAL_PHASE`` that start as
-       ``presetn`` rises end with PSLVERR, and none do without it. The run
-       still passes, because the bench takes an error within 16 cycles of a
-       ``presetn`` rise as a readiness change and only notes it.
+     - run
+     - ``reset_apb``. The busy flag also keeps the slave from answering a
+       core register locally while the ready status still has its reset
+       value 0. With the mutant the flag reads idle from the first APB edge
+       after ``presetn``, one edge before the ready status is seen, so an
+       access that is waiting then is answered at once with PSLVERR although
+       the core is ready. The reads of ``NOMINAL_PHASE`` that start one to
+       three cycles after ``presetn`` rises end so, and the run fails with
+       ``APB read 000c answered with pslverr after presetn, with the core
+       ready``. See First access after ``presetn``.
    * - Tracker votes kept with ``LANE_CTRL.track`` 0 (lane 1 pin 4)
      - top, 6
      - run
@@ -1094,10 +1191,9 @@ Still open:
 * The lane trace ``frozen`` loaded in odd cycles has no run, proof or
   equivalence. It changes what the ports show only in a timing that no run
   reaches.
-* The bridge's ``u_sync_busy`` stage 1 stuck at 0 is observable at the
-  ports but survives. The ``reset_apb`` run shows its PSLVERR and accepts
-  it, so catching it needs a bench that expects no error from a ready core
-  after ``presetn``.
+* The bench does not judge PSLVERR on an access that starts in the cycle
+  in which ``presetn`` rises, nor ``ID`` [0] for 16 ``clk`` cycles after the
+  rise, since the interface leaves both open.
 * The clock switch survivor is proved in func only. In test mode it rests on
   the reason above.
 * Sign-off still counts every proved survivor as a survivor, so its scores

@@ -139,7 +139,72 @@
 +  endtask
 --- a/tb/keatite_scu_tb.sv
 +++ b/tb/keatite_scu_tb.sv
-@@ -717,6 +717,7 @@
+@@ -443,10 +443,14 @@
+ 
+   int last_waits = 0;
+   int apb_presetn_rise = -1000;
++  int presetn_edges = 0;
+   real pready_rise = 0;
+ 
+   always @(posedge pready) pready_rise = $realtime;
+ 
++  // Count pclk edges since presetn rose
++  always @(posedge pclk) presetn_edges <= presetn ? presetn_edges + 1 : 0;
++
+   task automatic apb_raw(input bit write, input bit [15:0] addr, input bit [31:0] data,
+                          output bit [31:0] rdata, output bit err, output int waits, output bit aborted);
+     rdata = 0;
+@@ -498,8 +502,6 @@
+   // Ready seen over a transfer: 0 never, 1 always, 2 changed near it
+   function automatic int ready_class(int start_cycle);
+     if (ready_changed >= start_cycle - 16) return 2;
+-    // presetn resets the ready status, so only a ready core may still show as not ready
+-    if (apb_presetn_rise >= start_cycle - 16 && ready_now) return 2;
+     return ready_now;
+   endfunction
+ 
+@@ -511,6 +513,7 @@
+     int kind = scu_model::decode(addr);
+     int start_cycle;
+     int start_model_cycle;
++    bit with_presetn;
+     string expect_text;
+     bit model_read = !write && kind == 2;
+     bit mask_write = write && kind == 2 && addr[15] && addr[12:2] == 7;
+@@ -519,6 +522,7 @@
+     if (!immediate) @(negedge pclk);
+     start_cycle = cycle;
+     start_model_cycle = model.cyc;
++    with_presetn = presetn_edges == 0;
+     if (model_read) begin
+       model.read_begin(addr);
+       rd_active = 1;
+@@ -538,6 +542,8 @@
+     end
+     if (kind == 1) begin
+       int rc = ready_class(start_cycle);
++      // ID [0] shows the ready status, which presetn resets and which is seen again through a synchronizer
++      if (apb_presetn_rise >= start_cycle - 16 && rc == 1) rc = 2;
+       if (err) error("APB ID read with pslverr");
+       if (waits != 1 && apb_presetn_rise < start_cycle - 16) error($sformatf("APB ID read with %0d wait states", waits));
+       if (waits != 1) note($sformatf("ID access after presetn with %0d wait states", waits));
+@@ -558,7 +564,14 @@
+         return;
+       end
+       default: if (err) begin
+-        error($sformatf("APB %s %h answered with pslverr", write ? "write" : "read", addr));
++        // The interface lets the first access start only in the cycle after presetn rises
++        if (with_presetn) begin
++          if (rdata != 0) error($sformatf("APB %h errored with prdata %h", addr, rdata));
++          note($sformatf("access to %h that started as presetn rose answered with pslverr", addr));
++          return;
++        end
++        error($sformatf("APB %s %h answered with pslverr%s", write ? "write" : "read", addr,
++                        apb_presetn_rise >= start_cycle - 16 ? " after presetn, with the core ready" : ""));
+         return;
+       end
+     endcase
+@@ -717,6 +730,7 @@
      end
    endtask
  
@@ -157,7 +222,7 @@
  
      // freeze while a lane trace read is in flight
      note("freeze during a trace read");
-@@ -1434,6 +1435,8 @@
+@@ -1434,10 +1435,12 @@
        cycles(10);
      end
      run_cycles(200, "traffic");
@@ -165,8 +230,43 @@
 +    run_cycles(100, "traffic after the early reset");
    endtask
  
-   // presetn in cycle k of a transfer, then an access in the first cycle after it rises
-@@ -1840,6 +1843,7 @@
+-  // presetn in cycle k of a transfer, then an access in the first cycle after it rises
+-  task automatic apb_reset_in_transfer(int k, int kind, bit core_too);
++  // presetn in cycle k of a transfer, then an access that starts the given number of cycles after it rises
++  task automatic apb_reset_in_transfer(int k, int kind, bit core_too, int start_delay = 0);
+     bit [31:0] v;
+     bit [15:0] target;
+     bit write = 0;
+@@ -1468,8 +1471,13 @@
+         hold_apb_reset(16 * pclk_half);
+       end
+     join
+-    // the new access starts with presetn high
+-    transfer(0, NOMINAL_PHASE, 0, v, 1);
++    // start the new access as presetn rises, or in a later cycle
++    if (start_delay == 0) begin
++      transfer(0, NOMINAL_PHASE, 0, v, 1);
++    end else begin
++      repeat (start_delay - 1) @(negedge pclk);
++      transfer(0, NOMINAL_PHASE, 0, v);
++    end
+     if (core_too) wait_ready();
+     rd(NOMINAL_PHASE, v);
+   endtask
+@@ -1486,10 +1494,10 @@
+     note($sformatf("lane trace read takes %0d wait states", last_waits));
+     for (int k = 0; k < last_waits + 3; k++)
+       for (int kind = 0; kind < 4; kind++) begin
+-        apb_reset_in_transfer(k, kind, 0);
++        apb_reset_in_transfer(k, kind, 0, (k + kind) % 4);
+         cycles(3);
+       end
+-    note("presetn in every cycle of a transfer done");
++    note("presetn in every cycle of a transfer done, the next access 0 to 3 cycles after it");
+     rd_expect(NOMINAL_PHASE, 9);
+     run_cycles(200, "traffic");
+   endtask
+@@ -1840,6 +1848,7 @@
      #1.3;
      hold_core_reset(32 * clk_period);
      cycles(8);

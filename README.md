@@ -306,7 +306,7 @@ and TopVia1 up are held (MO-8).
 | Top setup and hold | +0.095 ns (release 1.2: +0.087), func hold +0.086 ns, test-mode hold +0.055 ns at fast | sign-off, run 032 |
 | Slip paths of the fix | `evt_slip` +0.653 ns, `slip_direction[0]` +0.949 ns at slow (release 1.2: +1.627, +3.137) | hand-off views, run 032 |
 | Equivalence | against the resynthesized patched RTL, both levels | sign-off, run 032 |
-| Bench, coverage, mutants | every run passes; 100% of lines and branches; lane 29/30 and 20/20, top 28/30 and 20/20, with seed 6 lane 29/30, top 26/30 | sign-off and `doc/verification.rst`, Release 1.2.1 |
+| Bench, coverage, mutants | every run passes; 100% of lines and branches; lane 29/30 and 20/20, top 28/30 and 20/20, with seed 6 lane 29/30, top 27/30 | sign-off and `doc/verification.rst`, Release 1.2.1 |
 | Own checks | all pass: flat timing (+0.016, +0.051 ns), branch windows (top 847 flops, edges 6.716 ns apart), clock slew (worst 0.341 ns), hold buffers (lane 3.26%, top 2.58%, counting only used spares), scan shift (unit chains of 902, and 901 for chain 2), shift-mode drop (0.233%), final floorplan, four-state, fill timing, the spare check (36 and 10 used) and the layer comparison (no held layer changed) | run 032 |
 
 The filled streams of the fix in the working build (run 032):
@@ -333,11 +333,11 @@ Open for release 1.2.1:
   out at a release, as the fail mask's do. Of the four mutant survivors of
   the seed-6 draws that rested on written reasons, three now have proofs
   (the clock switch's in func only). The fourth, the bridge's `u_sync_busy`
-  stage 1 stuck at 0, is observable, since an access that starts as
-  `presetn` rises then ends with PSLVERR, but `reset_apb` accepts that. It
-  and the lane trace's `frozen` loaded in odd cycles are open
-  (*Keatite-SCU verification*, Release 1.2.1: slip mask, restart flag and
-  revision).
+  stage 1 stuck at 0, is caught by `reset_apb`, which now fails an access
+  that starts in a cycle after `presetn` rises and ends with PSLVERR
+  although the core is ready, so the top's seed-6 draw catches 27 of 30.
+  The lane trace's `frozen` loaded in odd cycles is open (*Keatite-SCU
+  verification*, Release 1.2.1: slip mask, restart flag and revision).
 - The ECO netlist step's proof with spares has no selftest of its own; its
   non-spare path keeps `make eco-netlist-selftest`.
 

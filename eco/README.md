@@ -69,7 +69,7 @@ patches and then these, in name order, so the release 1.1 copy in
 |---|---|
 | `metal/rtl.patch` | slip flags of the lane, the restart flag in the top's register block, and the revision in the APB slave's `ID` word |
 | `metal/bench.patch` | reference model and testbench for the three changes, one run or sequence for each case of the interface tables |
-| `metal/gaps_bench.patch` | runs that catch release 1.2's survivors of the mutant draws with seeds 4 and 5 |
+| `metal/gaps_bench.patch` | runs that catch release 1.2's survivors of the mutant draws with seeds 4 and 5, and the check of the first access after `presetn` in `reset_apb` |
 | `metal/lane_bench.patch` | the slip mask's lane bus edges in the lane bench |
 | `metal/verif.patch` | proofs for survivors that no run can catch |
 
