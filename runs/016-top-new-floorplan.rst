@@ -67,7 +67,7 @@ router on this layout, detailed routing was started by hand with
 threads, about 8 minutes a pass. After its passes it left these markers:
 
 =====  =====  =====  =====  =====  =====  =====  =====
-1     2      3      4      5      6      7      8
+1      2      3      4      5      6      7      8
 =====  =====  =====  =====  =====  =====  =====  =====
 7,875  5,588  5,190  2,912  2,312  1,927  1,646  1,527
 =====  =====  =====  =====  =====  =====  =====  =====

@@ -55,13 +55,13 @@ two skew buffers in the ECO                             answer_data missed by 0.
 The scratch runs of global placement and legalization, at the same settings
 otherwise, gave these densities in the centre's rows (bins of 25 x 18.9 um):
 
-==========================================  ====================  ==================
-Placement                                   Logic block top rows  Rest of the block
-==========================================  ====================  ==================
-fence, density 0.68, padding 1 (run 016)    83 to 117%            30 to 80%
-fence, density 0.60, no padding             79 to 125%            30 to 80%
-no fence, north strip blocked, density 0.60 36 to 86%             40 to 80%
-==========================================  ====================  ==================
+===========================================  ====================  =================
+Placement                                    Logic block top rows  Rest of the block
+===========================================  ====================  =================
+fence, density 0.68, padding 1 (run 016)     83 to 117%            30 to 80%
+fence, density 0.60, no padding              79 to 125%            30 to 80%
+no fence, north strip blocked, density 0.60  36 to 86%             40 to 80%
+===========================================  ====================  =================
 
 Results
 -------
