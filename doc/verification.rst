@@ -78,6 +78,14 @@ silently.
    * - How the branch gates close when ``test_mode`` rises
      - For a few cycles the bench accepts any set of branches stepping and
        prints which ones did.
+   * - PSLVERR near a change of the core's readiness, and right after
+       ``presetn``
+     - PSLVERR on a core register is noted, not failed, when the model's
+       ready flag changes between 16 ``clk`` cycles before the access starts
+       and its end, or when the access starts in the cycle in which
+       ``presetn`` rises. ``ID`` [0] is not judged for 16 ``clk`` cycles
+       after ``presetn`` rises. See Release 1.2.1, First access after
+       ``presetn``.
 
 Runs
 ----
@@ -155,10 +163,11 @@ Runs
    * - ``reset_apb``
      - ``presetn`` alone for exactly 8 ``pclk`` cycles, asserted in each cycle
        of a transfer in turn (lane trace read, lane register, top register,
-       write), with an access started in the first cycle after it rises that
-       must not return the old access's data. ``pready``, ``pslverr`` and
-       ``prdata`` stay 0 while ``presetn`` is low. Capture is compared all the
-       way through.
+       write). The next access starts as ``presetn`` rises or one to three
+       cycles later, in turn. It must not return the old access's data, and
+       with the core ready it must not end with PSLVERR unless it started as
+       ``presetn`` rose. ``pready``, ``pslverr`` and ``prdata`` stay 0 while
+       ``presetn`` is low. Capture is compared all the way through.
      - Resets
    * - ``reset_both``
      - Random inputs and bus activity before any reset, then both resets
@@ -652,9 +661,10 @@ bench patch unchanged in content, with its line numbers moved to match.
 The bench keeps its 12 runs. The slip mask sequence ends the ``slip`` run and
 the restart flag sequence ends the ``search`` run. Every ``ID`` read in every
 run is compared with 0x4B530101, or with 0x4B530100 while the core is in
-reset. The lane bench runs its slip mask sequence after the fail mask
-sequence, in its one run (``+test=fail_mask``). It has no test name of its
-own, so the lane configuration needs no more plusargs for it.
+reset. The lane bench runs its slip mask sequence and then its trace freeze
+sequence (see Trace freeze at the lane bus) after the fail mask sequence, in
+its one run (``+test=fail_mask``). Neither has a test name of its own, so the
+lane configuration needs no more plusargs for them.
 
 How the model follows the changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,6 +816,75 @@ Tracker votes kept while tracking is off,    bench: ``deskew``                  
 cleared only by a step                                                           ``the model holds 00000018``
 ===========================================  ==================================  ======================================================
 
+First access after ``presetn``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface allows PSLVERR only for an unmapped address and for a core
+register while the core is in reset, and it holds the first access after
+``presetn`` with wait states until the core side of the bridge is seen idle
+(*Keatite-SCU interface*, APB3 behaviour). ``presetn`` resets the APB side
+alone, its copy of the ready status included, and the core keeps running
+(*Keatite-SCU specification*, Resets). With the core ready, an access to a
+core register after ``presetn`` therefore waits and then ends without
+PSLVERR.
+
+Two windows stay open. The interface lets the first access start in the
+cycle after ``presetn`` rises, so an access that starts in the cycle of the
+rise itself has no specified outcome. A change of the core's readiness
+reaches the APB side through a two-flop synchronizer on ``pclk``, which is
+asynchronous to ``clk`` (*Keatite-SCU specification*, Clocks and Resets), so
+an access near it may end either way (*Keatite-SCU interface*, Where
+requests meet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access to a core register
+     - What the bench does with PSLVERR
+   * - Core ready, started in the cycle after ``presetn`` rises or later
+     - fails the run
+   * - Started in the cycle in which ``presetn`` rises
+     - notes it
+   * - Readiness changed between 16 ``clk`` cycles before the start and the
+       end
+     - notes it, as before
+   * - Core in reset
+     - expects it, with ``prdata`` 0, as before
+
+Before this check the bench took any PSLVERR within 16 ``clk`` cycles after
+a ``presetn`` rise as a readiness change and only noted it. ``ID`` is
+answered on the APB side and shows the ready status in bit 0. The interface
+gives no value for that status between ``presetn`` and the next time the
+core's flag is taken, so bit 0 is still not judged for 16 ``clk`` cycles
+after the rise.
+
+``reset_apb`` used to start every access after ``presetn`` as it rose. It
+now starts it as ``presetn`` rises or one, two or three ``pclk`` cycles
+later, in turn over its 36 cases (nine cycles of the old transfer, four
+kinds). The check and the starts are in ``eco/metal/gaps_bench.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Design
+     - ``reset_apb``
+     - First error
+   * - Release 1.2.1 RTL
+     - passes, no PSLVERR after ``presetn``
+     - \-
+   * - Bridge ``u_sync_busy`` stage 1 stuck at 0 (mutant 23 of the top's
+       seed-6 draw)
+     - fails, stopped after 20 errors
+     - ``APB read 000c answered with pslverr after presetn, with the core
+       ready`` at 3047.8 ns
+
+With the mutant, every one of the first 26 cases ended with PSLVERR before
+the run stopped. The 20 errors are the cases that started one to three
+cycles after the rise, and the six that started as ``presetn`` rose were
+noted.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -885,9 +964,31 @@ top    6     23           26           17           18
 
 By the unit's bench alone the lane catches 29 of 30 and 20 of 20 with
 sign-off's draw, and 28 of 30 and 19 of 20 with seed 6 (26 and 19 before).
-Every draw now passes the bars of 85% and 70%, the top's seed 6 with 26 of 30
-(86.7%). No mutant of the three changes survives. The survivors and what
-covers each:
+No mutant of the three changes survives.
+
+The check of the first access after ``presetn`` came after these draws. With
+it, each draw ran again with ``signoff run CONFIG --only mutants -j 2``, once
+without ``--seed`` and once with ``--seed 6``, on a fresh ``make
+metal-source`` copy in ``build/metal/src``. The lane's figures include the
+lane bench, as above.
+
+=====  ====  ===========  ===========  =======
+Level  Seed  All          Control      Time
+=====  ====  ===========  ===========  =======
+lane   own   29           20           171 s
+lane   6     29           19           151 s
+top    own   28           20           220 s
+top    6     27           18           312 s
+=====  ====  ===========  ===========  =======
+
+Every draw passes the bars of 85% and 70%, the top's seed 6 with 27 of 30
+(90%). The lane's scores are unchanged, also by the unit's bench alone. The
+top's seed-6 draw with the bench before the check gave 26 and 18 on the
+same RTL, and of its mutants only number 23 went from survivor to caught,
+by ``reset_apb``. On the new copy ``signoff run signoff/scu_metal.toml
+--only bench,coverage`` passes with all 12 runs and 100% of lines (747 of
+747) and branches (294 of 294), and ``signoff run signoff/lane_metal.toml
+--only bench`` passes. The survivors and what covers each:
 
 .. list-table::
    :header-rows: 1
@@ -918,12 +1019,16 @@ covers each:
        ``PHASE`` 31, where it is captured bit 3 of the pin (``pin5 7/f``).
    * - Lane trace ``frozen`` loaded in odd cycles too
      - lane, 6
-     - open
-     - Not equivalent. ``frozen`` then changes one cycle early at a freeze
-       or a rearm, in a cycle without a write slot, so only a
-       ``TRACE_POINTER`` read in that one cycle shows it. The unit's ports
-       don't show the cycle of a freeze, and the lane bench, which drives
-       ``trace_freeze`` itself, has no such read.
+     - run
+     - The lane bench's trace freeze sequence, in its ``fail_mask`` run (see
+       Trace freeze at the lane bus). ``frozen`` changes one cycle early at
+       a freeze or a rearm sampled in an odd cycle, and only a
+       ``TRACE_POINTER`` read in that even cycle shows it. On a scratch copy
+       with the ``if (!odd)`` guard removed, 10 of the sequence's 118 reads
+       fail, each in such a cycle (``TRACE_POINTER in the even cycle after
+       edge 822 (R 820, F 821) reads 000000c5, frozen 0 pointer 197,
+       expected frozen 1 pointer 197``). The unit's ports still don't show
+       it, and sign-off leaves the lane bench out at a release.
    * - Lane trace ``freeze_seen`` never reset (control)
      - lane, 6
      - proof
@@ -933,12 +1038,14 @@ covers each:
        as asserted with the core's, as ``scu12`` does.
    * - Clock switch ``apb_enable_seen`` inverted
      - top, 6
-     - reason
-     - Equivalent in func, as ``apb_enable_seen_stage1`` in Release 1.2.1:
-       release 1.2's open mutant gaps. Its only reader is the core side's
+     - proof
+     - Proof ``switch_enable_seen``. Its only reader is the core side's
        enable, ``select_core && !apb_enable_seen``, and ``select_core`` is
-       ``test_mode``. In test mode the mutant only keeps the top branch from
-       the APB side, which then holds chain data until ``presetn``.
+       ``test_mode``, so the core enable stays 0 in func and the switch's
+       clock is the same. The proof holds ``test_mode`` at 0. In test mode
+       the mutant only keeps the top branch from the APB side, which then
+       holds chain data until ``presetn``, and that part still rests on this
+       reason.
    * - ``!rearm`` stuck at 0 in the trigger
      - top, 6
      - run
@@ -952,37 +1059,37 @@ covers each:
        14 as bit 2 (``pin8 e/a``).
    * - Bridge ``request_address`` never reset
      - top, 6
-     - reason
-     - Equivalent. The address is loaded at every accept, at the same edge
-       as ``request_valid``, and the top registers and the lane bus master
-       take it only with ``request_valid``. The loop trace takes it only
-       with its read request or a read pending, both reset with the core,
-       and otherwise it only drives the address of an SRAM read that no
-       output uses.
+     - proof
+     - Proof ``bridge_request_address``. The address is loaded at every
+       accept, at the same edge as ``request_valid``, and from a core reset
+       to the first accept no request is in flight. The top registers and
+       the lane bus master take it only with ``request_valid``, and the loop
+       trace only with its read request or a read pending. The proof puts
+       the APB slave, top registers, loop trace and lane bus master around
+       each bridge and compares all their outputs and SRAM accesses.
    * - Scan enable stuck at 1 at the bridge's hold gate
      - top, 6
-     - reason
-     - Equivalent under the APB protocol. The held request then loads
-       ``paddr``, ``pwdata`` and ``pwrite`` at every ``pclk`` edge, but the
-       bus holds them from the setup phase until ``pready``, and the core
-       side takes them at its accept, before ``pready``. ``presetn`` closes
-       the clock switch's APB gate at once, so a transfer that it cuts off
-       leaves the held values as they were. A ``reset_apb`` sequence that
-       moved the bus to a write of ``SEARCH_QUIET`` as ``presetn`` cut a
-       write off did not catch this mutant on a scratch copy, and was not
-       kept.
+     - proof
+     - Proof ``bridge_hold_gate``, under the APB protocol. The held request
+       then loads ``paddr``, ``pwdata`` and ``pwrite`` at every ``pclk``
+       edge, but the bus holds them from the setup phase until the master
+       sees ``pready``, and the core side takes them while it still sees the
+       request. ``presetn`` closes the clock switch's APB gate at once, so a
+       transfer that it cuts off leaves the held values as they were until
+       the switch opens again. The proof has the APB reset synchronizer and
+       the clock switch of the top in front of the slave and bridge.
    * - Bridge ``u_sync_busy`` stage 1 stuck at 0
      - top, 6
-     - reason
-     - Not observable with the specified reset lengths. The busy flag keeps
-       a new request back only after ``presetn``, while a request that the
-       reset cut off still runs on the core side. A ``presetn`` of at least
-       8 ``pclk`` cycles outlasts every core request (the longest, a lane
-       trace read, takes 6 wait states in ``reset_apb``), so the core side
-       is idle when the ready status is seen again. ``reset_apb`` puts
-       ``presetn`` in every cycle of that read and of three other
-       transfers. This is not proved, because the proofs give the APB side
-       a clock of any speed.
+     - run
+     - ``reset_apb``. The busy flag also keeps the slave from answering a
+       core register locally while the ready status still has its reset
+       value 0. With the mutant the flag reads idle from the first APB edge
+       after ``presetn``, one edge before the ready status is seen, so an
+       access that is waiting then is answered at once with PSLVERR although
+       the core is ready. The reads of ``NOMINAL_PHASE`` that start one to
+       three cycles after ``presetn`` rises end so, and the run fails with
+       ``APB read 000c answered with pslverr after presetn, with the core
+       ready``. See First access after ``presetn``.
    * - Tracker votes kept with ``LANE_CTRL.track`` 0 (lane 1 pin 4)
      - top, 6
      - run
@@ -1009,23 +1116,155 @@ covers each:
 
 The proofs ``scan_clock_previous``, ``scan_settle_count`` and
 ``trace_freeze_seen`` are new in ``eco/metal/verif.patch`` and in the list of
-``verif/mutants/run_proofs.sh``. On the copy, ``verif/mutants/run_proofs.sh
-OUT`` passes all 14 proofs. Each new proof was run once with an observable
-mutant given as ``MUTANT_FILE`` and failed: ``scan_clock_previous`` loaded
-with 0, the settle count reset to 8, and ``freeze_seen`` reset to 1. Those
-mutants were made in a working folder and are not in ``tests/cases``.
+``verif/mutants/run_proofs.sh``. Each was run once with an observable mutant
+given as ``MUTANT_FILE`` and failed: ``scan_clock_previous`` loaded with 0,
+the settle count reset to 8, and ``freeze_seen`` reset to 1. Those mutants
+were made in a working folder and are not in ``tests/cases``.
+
+The proofs ``switch_enable_seen``, ``bridge_request_address`` and
+``bridge_hold_gate`` follow in the same patch and list. Their mutants in
+``verif/mutants/mutate.py`` are made as the seed-6 draw makes them. The reader
+of ``apb_enable_seen`` is inverted, ``request_address`` moves to a register
+of its own on the capture clock without a reset, and the hold gate's test
+enable is tied to 1. On the copy, ``verif/mutants/run_proofs.sh OUT`` passes
+all 17 proofs in about 20 seconds.
+
+Each new proof was also run once with an observable mutant given as
+``MUTANT_FILE``, made in a working folder and not committed, and its base
+case failed. A copy of each proof without its lemmas, run as a bounded check
+on the same mutant, shows the claim itself failing.
+
+======================  =====  =========  ==================================  ===========================
+Proof                   Depth  Time       Observable mutant                   Base case on it
+======================  =====  =========  ==================================  ===========================
+switch_enable_seen      16     under 1 s  ``select_core`` inverted at the     fails at step 9, claim
+                                          core side's enable                  alone at step 12
+bridge_request_address  12     3 s        ``request_address`` never reset,    fails at step 9, claim
+                                          bit 0 loaded as 0                   alone at step 9
+bridge_hold_gate        20     2 s        hold gate enable tied to 0          fails at step 18, claim
+                                                                              alone at step 23
+======================  =====  =========  ==================================  ===========================
+
+The new proofs take these inputs beyond those that every proof takes (see
+Surviving mutants). Each stands for what the top gives the blocks in func.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Proof
+     - Assumption
+     - Reason
+   * - ``switch_enable_seen``
+     - ``select_core`` (``test_mode``) is 0. ``pclk``, the top branch clock
+       and the APB reset have any timing, and every clock is low in the
+       first step.
+     - ``test_mode`` is static and 0 in func, and you must reset both sides
+       after a scan sequence (*Keatite-SCU specification*, Modes and State
+       after a scan sequence). ``scan_en`` does not reach the switch. The
+       solver's ``clk`` also starts low, and a gate latch that starts closed
+       would hold a power-up value of its own in each copy.
+   * - ``bridge_request_address``
+     - Lanes answer each request once, at most 8 cycles later, and reset
+       with the core, as in ``scu12``. The ready flag, the APB clock and the
+       APB reset have any timing, the APB inputs change at APB edges, and
+       the trace writers' reset is released no earlier than the core's. The
+       scan enable is 0.
+     - The lane bus as the interface describes it (*Keatite-SCU
+       interface*, Lane bus). The top takes the writers' reset and the
+       ready flag from its reset pipeline, which leaves reset after the
+       core, and the internal scan enable is 0 in func.
+   * - ``bridge_hold_gate``
+     - A transfer holds ``psel``, ``paddr``, ``pwrite`` and ``pwdata`` from
+       its setup phase until the master sees ``pready``, and anything may
+       change while ``presetn`` is low. ``test_mode`` is 0, both resets are
+       low in the first step, the core side answers and reports ready at
+       any time, and ``pclk`` and ``presetn`` have any timing.
+     - The port follows APB3 (*Keatite-SCU interface*, APB3 behaviour), and
+       a master is reset with ``presetn``. The APB side has no defined state
+       before its first reset, as the core has none before ``rst_n``.
+       ``pclk`` changes only between solver steps, so its period is at
+       least one ``clk`` period. That matters where the free ready flag ends
+       a transfer with PSLVERR while the core side still takes it. The core
+       side takes the request within two ``clk`` edges, and the held values
+       stay until the second APB edge after the transfer ends. The
+       specification's ``pclk`` is 20 ns against 7.5 ns (*Keatite-SCU
+       specification*, Clocks).
+
+Trace freeze at the lane bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane bench models the trace writer as the specification gives it
+(*Keatite-SCU specification*, sections Resets and Traces and freeze). The
+lane leaves reset after the first edge that samples ``rst_n`` high, and the
+cycle after that edge is the even half of pair 0. The writer registers
+``trace_freeze`` and decides each pair by the request it sees in the pair's
+even cycle, and ``TRACE_POINTER`` [8] shows that decision from the pair's
+odd cycle on. A ``TRACE_POINTER`` read sampled at edge ``k`` answers at
+``k+1`` with the value of the cycle after ``k``. With ``R`` the first edge
+that samples the request high and ``F`` the first that samples it low, the
+timing is:
+
+=========================  ==========================  ===========================
+Edge and the cycle after   ``TRACE_POINTER`` [8] new   Pointer
+it                         from the cycle after
+=========================  ==========================  ===========================
+``R``, even cycle          ``R+1``                     last step at ``R``
+``R``, odd cycle           ``R+2``                     last step at ``R+1``
+``F``, even cycle          ``F+1``                     first step at ``F+2``
+``F``, odd cycle           ``F+2``                     first step at ``F+3``
+=========================  ==========================  ===========================
+
+A request of one cycle sampled at an ``R`` that starts an odd cycle freezes
+no pair, and [8] stays 0. The survivor ``frozen`` loaded in odd cycles shows
+the new [8] one cycle early in the odd rows, from the cycle after ``R+1`` or
+``F+1``. That cycle is even, has no write slot, and the pointer is the same.
+
+The sequence ends the ``fail_mask`` run, after the slip mask. It raises the
+request for 1, 2, 3, 4 and 9 cycles, from an ``R`` that starts an even and
+an odd cycle, and reads ``TRACE_POINTER`` in every second cycle from
+``R-3`` to ``F+4``, once starting at ``R-3`` and once at ``R-2``, so that
+each cycle around each change is read. Each of its 118 reads in 20 cases
+compares all 32 bits of the word with the model. Each case prints the cycles that were frozen and
+the pointer, and a mismatch prints the cycle, its parity, ``R``, ``F``, and
+the value read and expected.
+
+=====================================  ==========================================================
+Lane bench run ``+test=fail_mask``     Result
+=====================================  ==========================================================
+release 1.2.1 copy                     ``BENCH PASS``, every read as in the table above
+scratch copy without ``if (!odd)``     ``BENCH FAIL with 10 errors``, one in the even cycle after
+                                       each ``R`` and each ``F`` in an odd cycle
+=====================================  ==========================================================
+
+Built with sign-off's Verilator options, the lane bench takes about 15 s to
+build and under 0.1 s to simulate its 8.7 us. ``signoff
+run signoff/lane_metal.toml --only bench,coverage`` passes on the copy,
+with the unit's 12 runs unchanged and the lane bench's run at
+``BENCH PASS``, lines and branches at 100% (266 and 119), in about 2
+minutes. The coverage check runs the lane bench, and you can repeat its run
+with the ``.log.cmd`` file beside the run's log.
+
+``signoff run signoff/lane_metal.toml --only mutants --seed 6`` on the copy
+draws this survivor as ``u_trace.odd`` stuck at 0 as the condition of
+``frozen <= freeze_seen``, and the lane bench's run now catches it. The draw
+catches 30 of 30, and 19 of 20 in control logic, where ``freeze_seen`` never
+reset survives as before and has its proof. By the unit's bench alone it
+still catches 28 and 19. The draw took about 3 minutes on two cores.
 
 Still open:
 
-* The lane trace ``frozen`` loaded in odd cycles has no run, proof or
-  equivalence. It changes what the ports show only in a timing that no run
-  reaches.
-* The clock switch, ``request_address``, hold gate and ``u_sync_busy``
-  survivors rest on the reasons above, not on a run or a proof.
+* The bench does not judge PSLVERR on an access that starts in the cycle
+  in which ``presetn`` rises, nor ``ID`` [0] for 16 ``clk`` cycles after the
+  rise, since the interface leaves both open.
+* The clock switch survivor is proved in func only. In test mode it rests on
+  the reason above.
 * Sign-off still counts every proved survivor as a survivor, so its scores
   are those in the table.
-* The slip mask's edges at the lane bus, like the fail mask's, rest on the
-  lane bench, which does not count at a release.
+* The slip mask's edges at the lane bus and the cycle of
+  ``TRACE_POINTER`` [8] at a freeze or a rearm, like the fail mask's edges,
+  rest on the lane bench, which does not count at a release (``signoff run
+  --release``).
 * The new sequences have not run on a netlist.
 
 Surviving mutants
