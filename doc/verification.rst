@@ -819,6 +819,9 @@ cleared only by a step                                                          
 First access after ``presetn``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This check and its sequence came after the tag ``release-1.2.1``, so the
+bench of the release lacks them.
+
 The interface allows PSLVERR only for an unmapped address and for a core
 register while the core is in reset, and it holds the first access after
 ``presetn`` with wait states until the core side of the bridge is seen idle
@@ -1122,7 +1125,8 @@ the settle count reset to 8, and ``freeze_seen`` reset to 1. Those mutants
 were made in a working folder and are not in ``tests/cases``.
 
 The proofs ``switch_enable_seen``, ``bridge_request_address`` and
-``bridge_hold_gate`` follow in the same patch and list. Their mutants in
+``bridge_hold_gate`` follow in the same patch and list, after the tag
+``release-1.2.1``. Their mutants in
 ``verif/mutants/mutate.py`` are made as the seed-6 draw makes them. The reader
 of ``apb_enable_seen`` is inverted, ``request_address`` moves to a register
 of its own on the capture clock without a reset, and the hold gate's test
@@ -1193,6 +1197,9 @@ Surviving mutants). Each stands for what the top gives the blocks in func.
 
 Trace freeze at the lane bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This sequence came after the tag ``release-1.2.1``, so the lane bench of the
+release lacks it.
 
 The lane bench models the trace writer as the specification gives it
 (*Keatite-SCU specification*, sections Resets and Traces and freeze). The

@@ -195,9 +195,6 @@ Known weaknesses, listed and left as they are:
   flip-flop joined a clock leaf, the core reset and chain 7 at the top. No
   fix has yet used an APB-side spare flip-flop; the plan for one rests on the
   review (SP-1, SP-2, SP-4).
-- The floorplan check's chain line counts spare flip-flops by name, so on
-  the fix's top it still says that 26 are in no chain, while the restart
-  flag is in chain 7.
 - The spare layouts take release 1.1's near-critical nets for their fill,
   which is right while no released net changes; the layer comparison shows
   the fill from Via3 up unchanged.
@@ -217,8 +214,9 @@ early constraint check of both levels (`signoff run --early`), the floorplan
 check, the four-state reset check, and each own check on its bad input. It
 also runs the mutant proofs of the three designs and their failing cases, finds the
 lane's ECO patch against the released synthesis and shows its proof failing on
-too few simulation vectors (`make eco-netlist-selftest`), and shows its own step
-count failing on a list with a failing step. It prints `ci: N passed, M failed,
+too few simulation vectors (`make eco-netlist-selftest`), shows the antenna
+check failing on a gate with a long wire (`make antenna-strict-selftest`),
+and shows its own step count failing on a list with a failing step. It prints `ci: N passed, M failed,
 of K steps` and fails unless every listed step passed. It took about 15
 minutes in a clean clone of 3cef1b0 on 15 cores, beside a 6-thread build
 (16 of 16 steps passed).
@@ -267,6 +265,27 @@ change followed: the loop filter registers its scaled terms in stage 3 and each
 launch copy steps its own integer phase (commits d9304ab and ff1dedd), for the
 -5.011 ns setup path of run 012, with the latency kept at 7 cycles.
 
+## After release 1.2.1
+
+These changes came after the tag `release-1.2.1`. None of them touches a
+layout, the RTL or a flow stage, so `make signoff` builds the same streams.
+They add checks and tests, and run 034 records what they gave.
+
+| Change | Result | Run |
+|---|---|---|
+| The floorplan check counts a spare flip-flop that a fix joined to a chain | the fixed top reads 8 chains, 847 of 847 scan flops stitched (1 spare flop among them), 25 spare flops in none; the flop without its scan input heads a ninth chain and fails (`make floorplan-chain-selftest`) | 034 |
+| Selftest of the netlist step's proof on the spares (`make metal-netlist-selftest`) | from 8 simulation vectors the patch differs from the patched synthesis after 20 counterexamples, and the step fails (about 10 minutes) | 034 |
+| Antenna check that credits only diodes over 0.16 um2 (`make antenna-strict`, `make metal-antenna-strict`) | no marker on either level's stream of releases 1.0.1, 1.1, 1.2 and 1.2.1; a gate with 100 um of Metal1 and no diode fails it (`make antenna-strict-selftest`, in CI) | 034 |
+| Lane bench: trace freeze sequence, `TRACE_POINTER` read in every cycle around a freeze and a rearm | catches the lane trace's `frozen` loaded in odd cycles (10 of 118 reads differ); the lane's seed-6 draw catches 30 of 30 with the lane bench, 28 of 30 by the unit's bench alone | 034 |
+| Top bench: an access that starts after `presetn` rises and ends with PSLVERR while the core is ready fails `reset_apb` | catches the bridge's `u_sync_busy` stage 1 stuck at 0; the top's seed-6 draw catches 27 of 30, sign-off's own draw 28 of 30 | 034 |
+| Proofs `switch_enable_seen` (func only), `bridge_request_address`, `bridge_hold_gate` | the three other seed-6 top survivors are proved unobservable; all 17 proofs pass | 034 |
+
+`make antenna-strict` is not part of `make signoff`. It derives a copy of
+the kit's antenna deck at run time in which only a diode of more than
+0.16 um2 protects a net, because the kit's deck relaxes every net that
+touches diffusion, which passes a net that reaches a gate through a higher
+metal alone.
+
 ## Release 1.2.1
 
 Release 1.2.1 changes three things by wiring alone, on the spare layouts of
@@ -310,7 +329,7 @@ and TopVia1 up are held (MO-8).
 | Top setup and hold | +0.095 ns (release 1.2: +0.087), func hold +0.086 ns, test-mode hold +0.055 ns at fast | sign-off, run 032 |
 | Slip paths of the fix | `evt_slip` +0.653 ns, `slip_direction[0]` +0.949 ns at slow (release 1.2: +1.627, +3.137) | hand-off views, run 032 |
 | Equivalence | against the resynthesized patched RTL, both levels | sign-off, run 032 |
-| Bench, coverage, mutants | every run passes; 100% of lines and branches; lane 29/30 and 20/20, top 28/30 and 20/20, with seed 6 lane 29/30, top 27/30 | sign-off and `doc/verification.rst`, Release 1.2.1 |
+| Bench, coverage, mutants | every run passes; 100% of lines and branches; lane 29/30 and 20/20, top 28/30 and 20/20, with seed 6 lane 29/30, top 26/30 (the release's bench; see After release 1.2.1) | sign-off and `doc/verification.rst`, Release 1.2.1 |
 | Own checks | all pass: flat timing (+0.016, +0.051 ns), branch windows (top 847 flops, edges 6.716 ns apart), clock slew (worst 0.341 ns), hold buffers (lane 3.26%, top 2.58%, counting only used spares), scan shift (unit chains of 902, and 901 for chain 2), shift-mode drop (0.233%), final floorplan, four-state, fill timing, the spare check (36 and 10 used) and the layer comparison (no held layer changed) | run 032 |
 
 The filled streams of release 1.2.1, each equal to the file that its
@@ -345,17 +364,12 @@ Open for release 1.2.1:
   took (MO-9).
 - The restart flag's clock leaf is rerouted whole with its six sinks (MO-3).
 - The lane's slip mask edges rest on the lane bench, which sign-off leaves
-  out at a release, as the fail mask's do. Of the four mutant survivors of
-  the seed-6 draws that rested on written reasons, three now have proofs
-  (the clock switch's in func only). The fourth, the bridge's `u_sync_busy`
-  stage 1 stuck at 0, is caught by `reset_apb`, which now fails an access
-  that starts in a cycle after `presetn` rises and ends with PSLVERR
-  although the core is ready, so the top's seed-6 draw catches 27 of 30.
-  The lane trace's `frozen` loaded in odd cycles is caught only by the lane
-  bench's trace freeze sequence, so it too is left out at a release
-  (*Keatite-SCU verification*, Trace freeze at the lane bus).
-- The ECO netlist step's proof with spares has no selftest of its own; its
-  non-spare path keeps `make eco-netlist-selftest`.
+  out at a release, as the fail mask's do. At the release, four mutant
+  survivors of the seed-6 draws rested on written reasons, and one (the lane
+  trace's `frozen` loaded in odd cycles) was open. Tests added after the
+  tag cover all five (see After release 1.2.1).
+- The ECO netlist step's proof with spares has no selftest in the release;
+  `make metal-netlist-selftest` came after the tag.
 
 ## Release 1.2
 
