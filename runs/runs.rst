@@ -482,3 +482,14 @@ area in um2.
      - 0
      - 140,912
      - 033-release-1.2.1
+   * - 034
+     - both
+     - ff62e72
+     - after release 1.2.1: the stricter antenna check finds no marker on any released stream, the floorplan chain count and the spare-mode proof fail on their bad inputs, seed-6 draws catch lane 30/30 and top 27/30
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 034-after-release-checks
