@@ -632,6 +632,11 @@ abandoned search check of ``eco/metal/bench.patch`` (``APB read 0020
 returns 00001080, the model holds 00000f80``), which the new sequences do
 not touch.
 
+Sign-off's gate-level check later ran these sequences on the netlists of
+release 1.2.1 (runs 032 and 033). Every run of the unit's bench passed on
+the synthesized and the stitched final netlist of each level, ``scan``
+included.
+
 Still open:
 
 * The clock switch, ``read_pending`` and SRAM ``~write`` survivors rest on
@@ -639,9 +644,6 @@ Still open:
 * No draw could run on the release 1.2.1 design itself. Its ``search`` run
   fails with no mutant on, so sign-off's mutants check stops before the
   draw. The draws ran on release 1.1 with the new sequences.
-* The new sequences have not run on a netlist. On a stitched netlist the
-  capture pulses after the reset should see no chain data, since no shift
-  comes between the reset and them, but no gate-level run has shown it.
 * The failing proof inputs were run from a working folder and are not in
   ``tests/cases``, so ``make eco-mutant-proofs-selftest`` does not repeat them.
 
@@ -1272,7 +1274,13 @@ Still open:
   ``TRACE_POINTER`` [8] at a freeze or a rearm, like the fail mask's edges,
   rest on the lane bench, which does not count at a release (``signoff run
   --release``).
-* The new sequences have not run on a netlist.
+* The lane bench's sequences have not run on a netlist, since sign-off's
+  gate-level check runs the unit's bench alone.
+
+The unit bench's sequences of release 1.2.1 passed on the synthesized and
+final netlists in sign-off's gate-level check (runs 032 and 033), and the
+check of the first access after ``presetn`` passed there after the tag
+(run 034).
 
 Surviving mutants
 -----------------

@@ -82,5 +82,10 @@ and the hold gate's scan enable stuck at 1, which the new proofs cover
 never reset, which have their proofs from release 1.2.1. The draws took
 190 s and 329 s.
 
-Not run: the new bench sequences on a netlist, and ``make signoff``, which
-the changes do not reach.
+``signoff run --only gatesim -j 3`` then ran the unit's bench, with the new
+check of the first access after ``presetn``, on the synthesized and final
+netlists of both fixed levels: 24 of 24 runs passed at each level, in 141 s
+and 114 s. The lane bench's sequences have no gate-level run, since that
+check runs the unit's bench alone.
+
+Not run: ``make signoff``, which the changes do not reach.
