@@ -218,8 +218,8 @@ too few simulation vectors (`make eco-netlist-selftest`), shows the antenna
 check failing on a gate with a long wire (`make antenna-strict-selftest`),
 and shows its own step count failing on a list with a failing step. It prints `ci: N passed, M failed,
 of K steps` and fails unless every listed step passed. It took about 15
-minutes in a clean clone of 3cef1b0 on 15 cores, beside a 6-thread build
-(16 of 16 steps passed).
+minutes in a clean clone of ff62e72 on 15 cores, beside two sign-off runs
+(17 of 17 steps passed).
 
 `make signoff` builds both levels from a clean checkout to GDS (synthesis,
 floorplan, grid, placement, scan stitching, clock tree, routing, ECO, GDS,
