@@ -355,7 +355,8 @@ because the port budgets below count from them.
 Both resets are asserted asynchronously and released through two-flop
 synchronizers. Hold ``rst_n`` low for at least 32 ``clk`` cycles (240 ns) and
 ``presetn`` low for at least 8 ``pclk`` cycles (160 ns), with both clocks
-running. They may be asserted in any order and at any time.
+running. They may be asserted in any order and at any time, except in test
+mode (see *Keatite-SCU specification*, Resets).
 
 Bring up the block in this order:
 
@@ -367,7 +368,8 @@ Bring up the block in this order:
 4. Read ``ID`` until bit 0 (core ready) is 1. ``ID`` answers even while the
    core is in reset, and every other register answers with PSLVERR until
    then. The first access after ``presetn`` may start in the next ``pclk``
-   cycle and is held with wait states until the core side is idle.
+   cycle and is held with wait states (see *Keatite-SCU interface*, APB3
+   behaviour).
 5. Write the configuration (loop gains, nominal phase, lane controls).
 
 Test mode
@@ -386,12 +388,15 @@ Entering test mode
 
 1. Finish any APB transfer and hold ``psel`` low.
 2. Raise ``test_mode``. Keep ``pclk`` running for at least 8 cycles with
-   ``psel`` low, so that the APB clock switch completes its handshake. The
-   branch gates close within three ``clk`` cycles, and lanes 0 and 1 can
-   still take up to three pulses on the way.
-3. Hold ``rst_n`` and ``presetn`` high from now on. In test mode every
-   internal reset follows its pin directly, without the synchronizers, so a
-   low pin resets flip-flops in the chains.
+   ``psel`` low, so that the APB clock switch completes its handshake. Let
+   edge ``k`` be the first ``clk`` edge that samples ``test_mode`` high.
+   Every branch is still pulsed at edge ``k``, the top at ``k+1``, lane 1 at
+   ``k+1`` and ``k+2``, and lane 0 at ``k+1`` to ``k+3``. From edge ``k+4``
+   every gate stays closed until a shift.
+3. Hold ``rst_n`` and ``presetn`` high until ``test_mode`` has fallen (see
+   *Keatite-SCU specification*, Resets). In test mode every internal reset
+   follows its pin directly, without the synchronizers, so a low pin resets
+   flip-flops in the chains.
 
 Shift
 ~~~~~
@@ -462,10 +467,12 @@ Leaving test mode
 2. With ``psel`` low, lower ``test_mode`` and keep ``pclk`` running for at
    least 8 cycles with ``psel`` low. The first APB access must wait for those
    cycles.
-3. Reset the core with ``rst_n``, or write every configuration register
-   again. Every clock gate's test enable is high in shift, so the registers
-   behind the functional clock gates (configuration, trackers, run counters)
-   are undefined after a shift.
+3. Assert ``rst_n`` for at least 32 ``clk`` cycles and ``presetn`` for at
+   least 8 ``pclk`` cycles, in either order, and start no APB transfer until
+   both have acted. Then read ``ID`` until bit 0 (core ready) is 1, and write
+   the configuration again. Both resets are needed, because the APB side and
+   the bridge hold chain data after a scan sequence, as the core does (see
+   *Keatite-SCU specification*, State after a scan sequence).
 
 ``scan_out[c]`` shows the lockup latch at the end of chain ``c`` in every
 mode, so its value in func is not specified.

@@ -90,24 +90,36 @@ APB3 behaviour
 --------------
 
 The port follows APB3. Every transfer has at least one wait state. Accesses to
-``ID`` complete in the second cycle of the access phase. Accesses to any other
-register cross to the core clock and complete when the answer is back, after a
-number of wait states that depends on the clock ratio and on the target. Byte
-addresses whose bits 1:0 are not 0 are unmapped.
+``ID`` complete in the second cycle of the access phase, except the first
+access after ``presetn``, which is held as below and may show the core not
+ready. Accesses to any other register cross to the core clock and complete
+when the answer is back, after a number of wait states that depends on the
+clock ratio and on the target. Byte addresses whose bits 1:0 are not 0 are
+unmapped.
 
 ``pslverr`` is 1 in the last cycle of a transfer (with ``pready``) when:
 
 * the address is unmapped;
 * the register is a core register and the core is in reset (not ready); the
-  answer comes without waiting for the core.
+  answer comes without waiting for the core, except for the hold after
+  ``presetn`` described below.
 
 A write with an error changes nothing, and a read with an error returns 0.
 Writes to read-only registers and to reserved bits are ignored without an
-error. Reads of reserved bits return 0. No register has a side effect on read.
+error. Reads of reserved bits return 0. Reads of write-only registers return
+0. No register has a side effect on read.
 
 While ``presetn`` is low, ``pready`` and ``pslverr`` are 0 and ``prdata`` is 0.
-After ``presetn`` rises the first access may start in the next cycle; it is
-held with wait states until the core side of the bridge is seen idle.
+After ``presetn`` rises the first access may start in the next cycle.
+``presetn`` closes the gate of the APB clock switch, which reopens a few
+``pclk`` cycles later, and the access is held with wait states until then.
+An access to ``ID`` that starts in the cycle after ``presetn`` rises
+therefore completes in about the sixth cycle of its access phase, and it can
+read bit 0 (core ready) as 0 with the core ready, because the ready status
+refills only after the gate reopens. An access to a core register is held
+further until the core side of the bridge is seen idle, and then answered as
+an access that starts at that time, with PSLVERR if the core is still in
+reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -123,11 +135,20 @@ APB write to ``PHASE`` in the cycle of a   the write wins; the search still
 search load                                finishes and reports its result
 Search start while a search runs           the running search is abandoned and a
                                            new one starts
-Write to ``PIN_OFFSET[q]`` in the cycle    the write wins
-of a tracking step
+Write to ``PIN_OFFSET[q]`` in the cycle    the write wins, and a step that would
+of a tracking step                         pass a limit sets no ``OFFSET_LIMIT``
+                                           bit
+APB write to ``PHASE`` or search load in   the load wins, and the clamp sets no
+the cycle of a tracking step that clamps   ``LOOP_STATUS.range``
+the accumulator
 ``rst_n`` asserted during an APB access    the access ends with PSLVERR once the
 to a core register                         reset is seen on the APB side; a write
-                                           may or may not have taken effect
+                                           may or may not have taken effect. From
+                                           release 1.2.2 on, a read whose answer
+                                           reaches the APB side no later than the
+                                           reset ends without error and returns
+                                           that answer (releases up to 1.2.1 can
+                                           return 0 without an error in that case)
 ``presetn`` asserted during an access      the APB side forgets it; the core side
                                            finishes it and the answer is
                                            discarded; a write may or may not have
@@ -184,7 +205,10 @@ Address   Name                 Access  Reset       Fields
 0x0034    ``TRACE_STATUS``     RO      0           [0] triggered, [1] frozen,
                                                    [15:8] write pointer,
                                                    [19:16] lanes with slip at the trigger,
-                                                   [23:20] lanes with fail at the trigger
+                                                   [23:20] lanes with fail at the trigger,
+                                                   each with every lane that raised the event
+                                                   in the trigger's cycle, whether ``CTRL``
+                                                   selects that kind or not
 0x0038    ``SEARCH_TOTAL``     RO      0           [16:0] transitions counted
 0x0040    ``SEARCH_BIN[j]``    RO      0           [15:0] count of bin j, at
                                                    0x0040 + 4j, j = 0 to 15

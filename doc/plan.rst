@@ -190,9 +190,11 @@ are. When a counter reaches ``SLIP_RUN`` (1 to 255, 0 is taken as 1) a slip is
 declared for that pin (if both reach it on the same word, the direction is
 +1): its ``SLIP_STATUS`` bit is set, its direction bit is
 written (1 for +1), both counters clear, and the lane raises ``evt_slip`` for
-one cycle. Slip detection is enabled by ``LANE_CTRL.slip``; while it is
-disabled both counters hold 0. A slip is reported only; the design does not
-move the capture.
+one cycle. A slip declared on word ``n`` sets its ``SLIP_STATUS`` bit at the
+edge that ends the cycle in which ``capture_data`` shows word ``n``, and
+``evt_slip`` is high in the next cycle. Slip detection is enabled by
+``LANE_CTRL.slip``; while it is disabled both counters hold 0. A slip is
+reported only; the design does not move the capture.
 
 ``evt_fail`` is 1 in each cycle in which any ``capture_fail`` bit of the lane
 is 1, one cycle later than the flags. Scoring, ``evt_slip`` and ``evt_fail``
@@ -299,14 +301,19 @@ Strobe window search
 ~~~~~~~~~~~~~~~~~~~~
 
 A search is started by writing 1 to ``SEARCH_CTRL.start``. It uses the
-stage 2 transitions. It clears 16 bin counters (16 bits each, saturating) and
-a total counter (17 bits), then each cycle adds ``trans[j]`` to bin ``j`` and
-the number of transitions to the total, until the total reaches
-``SEARCH_COUNT`` (1 to 65535; 0 is taken as 1). The cycle in which it is
-reached still counts.
+stage 2 transitions. At the edge at which the start acts, which also clears
+``done`` and ``failed``, it clears 16 bin counters (16 bits each, saturating)
+and a total counter (17 bits). Each cycle from the one that ends with that
+edge adds ``trans[j]`` to bin ``j`` and the number of transitions to the
+total, so the transitions of the start's own cycle count. This goes on
+until the total reaches ``SEARCH_COUNT`` (1 to 65535; 0 is taken as 1), and
+the cycle in which it is reached still counts. The search keeps the
+``SEARCH_COUNT`` of its start, so a later write acts from the next start.
 
-A bin is quiet when its count is at most ``SEARCH_QUIET``. The bins are then
-searched circularly, bin 15 next to bin 0, for the widest run of quiet bins.
+A bin is quiet when its count is at most ``SEARCH_QUIET``, read two cycles
+after the cycle in which the total is reached, which is the first cycle in
+which ``SEARCH_TOTAL`` shows the final total. The bins are then searched
+circularly, bin 15 next to bin 0, for the widest run of quiet bins.
 A run starts at a quiet bin ``s`` whose neighbour ``s-1`` (mod 16) is not
 quiet; its length ``L`` counts consecutive quiet bins from ``s``. The widest
 run wins; of equal runs, the one with the smallest ``s``. The eye centre is
@@ -375,6 +382,13 @@ The first selected event while the trace is armed is the trigger: it sets
 request, which reaches every lane's ``trace_freeze`` and the loop trace through
 the same number of registers.
 
+An event that a lane raises in cycle ``t`` triggers with ``CTRL`` and
+``TRACE_CTRL.rearm`` as they are in cycle ``t+1``, and ``triggered`` sets at
+edge ``t+1``. ``POST_TRIGGER`` is taken at that edge, so a later write does
+not change a running count. The freeze request rises at edge
+``t+1+POST_TRIGGER``, and the freeze input register of every trace writer
+loads it three edges later.
+
 A pair is written only if the freeze request seen by the trace writer is 0 in
 the even cycle of the pair. A started pair is always completed, so all ten
 SRAMs stop after the same complete pair, whatever the parity of the cycle in
@@ -382,8 +396,9 @@ which the post-trigger count ends. ``TRACE_STATUS`` then shows frozen and the
 pointer, and the newest entry is at address ``pointer - 1``.
 
 Writing 1 to ``TRACE_CTRL.rearm`` clears triggered and the freeze request.
-Writing resumes with the first pair whose even cycle sees the request low, at
-the same pointer in all ten traces.
+A rearm during the post-trigger count cancels the freeze. Writing resumes
+with the first pair whose even cycle sees the request low, at the same pointer
+in all ten traces.
 
 Reading
 ~~~~~~~
@@ -483,12 +498,14 @@ If the internal scan enable falls at edge ``f``, the pulses are at edges
 You must leave at least 32 ``clk`` cycles (240 ns) between the fall of
 ``scan_en`` and its next rise.
 
-In ``test_mode`` with the controller idle, all five gates are closed. When
-``test_mode`` rises, the gates close within three cycles, and lanes 0 and 1
-can still take up to three pulses on the way. Every clock gate's test enable
-is high during shift, so registers behind the functional clock gates load at
-every shift pulse: their contents (configuration, trackers, run counters) are
-undefined after a shift and must be written again before functional use.
+In ``test_mode`` with the controller idle, all five gates are closed. Let
+edge ``k`` be the first ``clk`` edge that samples ``test_mode`` high. Every
+branch still pulses at edge ``k``, the top at ``k+1``, lane 1 at ``k+1`` and
+``k+2``, and lane 0 at ``k+1`` to ``k+3``. From edge ``k+4`` every gate stays
+closed until a shift. Every clock gate's test enable is high during shift, so
+registers behind the functional clock gates load at every shift pulse: their
+contents (configuration, trackers, run counters) are undefined after a shift
+and must be written again before functional use.
 
 Chains
 ~~~~~~
@@ -594,23 +611,33 @@ In ``test_mode`` every internal reset (the synchronizer outputs, the reset
 pipeline and each lane's ``rst_n``) is taken straight from its pin by a mux
 after the last register, so shifting a chain never resets anything.
 
+Both resets (``rst_n`` and ``presetn``) must stay high (inactive) from the rise
+of ``test_mode`` until ``test_mode`` has fallen. In test mode the resets
+bypass their synchronizers, and the reset of the scan clock controller opens
+every branch gate, so a release in test mode is not timed against the branch
+pulses.
+
 APB reset. ``presetn`` resets the APB side only: the slave state, the
 request of the bridge and the ready status. The core side of the bridge, the
 lane bus and every core register keep running. An access that was in flight
 on the core side finishes there and its answer is discarded. After
 ``presetn`` the APB side starts no new request until the core side is seen
 idle (its busy flag, synchronized into ``pclk``, reads as busy out of reset),
-so a new access never receives an old answer.
+so a new access never receives an old answer. An access held this way is then
+answered as an access that starts at that time, with PSLVERR if the core is
+still in reset.
 
 Minimum lengths. Hold ``rst_n`` low for at least 32 ``clk`` cycles (240 ns)
 and ``presetn`` low for at least 8 ``pclk`` cycles (160 ns). These cover the
 synchronizers on both sides and let the APB side see a core reset before the
-core leaves it. Both resets may be asserted in any order and at any time.
+core leaves it. Outside test mode both resets may be asserted in any order
+and at any time.
 
 While the core is in reset (not ready), the APB port answers every core
-register with PSLVERR, without waiting. While ``presetn`` is low the port
-accepts no transfer (``pready`` is 0). No port accepts a transfer while the
-logic behind it is in reset.
+register with PSLVERR without waiting for the core, apart from the first
+access after ``presetn``, which is held as described above. While ``presetn``
+is low the port accepts no transfer (``pready`` is 0). No port accepts a
+transfer while the logic behind it is in reset.
 
 Register access path
 --------------------
