@@ -127,4 +127,4 @@ reason = "no lane register field is wider than 8 bits, so the upper write data b
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the lane reset comes straight from the chip pin through the bypass mux, and the tester holds it inactive through shift and capture"
+reason = "in test mode the lane reset comes straight from the chip pin through the bypass mux, and both resets stay high from the rise of test_mode until it has fallen (Keatite-SCU specification, Resets)"

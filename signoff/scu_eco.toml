@@ -89,7 +89,7 @@ reason = "asynchronous resets from outside pins, released through two-flop synch
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
-reason = "in test mode the bypass muxes take every internal reset straight from its pin, so that shifting never resets anything; the tester holds both resets inactive through shift and capture and releases them only while the scan clock controller is idle with every branch gate closed"
+reason = "in test mode the bypass muxes take every internal reset straight from its pin, so that shifting never resets anything; both resets stay high from the rise of test_mode until it has fallen (Keatite-SCU specification, Resets), so no reset edge reaches a flip-flop in shift or capture"
 
 # Test pads. scan_en is held by case analysis in every mode, so only scan_clk is seen to cross.
 [[crossing]]
