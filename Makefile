@@ -154,4 +154,4 @@ ci-selftest: check-selftest
 
 -include ci.mk
 include flow/handoff.mk
-include flow/eco.mk flow/spares.mk flow/metal.mk
+include flow/eco.mk flow/spares.mk flow/metal.mk flow/answer.mk

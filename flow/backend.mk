@@ -104,11 +104,13 @@ lane-fill: $(LANE)/views/scu_lane.gds
 # A level whose nets are those of an earlier layout may take that layout's list (LANE_FILL_NETS, SCU_FILL_NETS)
 LANE_FILL_NETS ?= $(LANE)/fill_nets.txt
 SCU_FILL_NETS ?= $(SCU)/fill_nets.txt
-$(LANE)/fill.stamp: $(LANE)/final.gds $(LANE_FILL_NETS) $(SCU)/final.odb FORCE
+# A top that takes a released lane as it is (LANE_FILL_PARENT) leaves the lane's fill to the top it was filled for.
+LANE_FILL_PARENT ?= $(SCU)
+$(LANE)/fill.stamp: $(LANE)/final.gds $(LANE_FILL_NETS) $(LANE_FILL_PARENT)/final.odb FORCE
 	@$(STAMP) $@ "parent_layers=TopMetal2" $< $(LANE_FILL_NETS) $(LANE)/final.def $(LANE_LEFS) \
-	  $(SCU)/final.def $(SCU_LEFS) flow/fill.py
+	  $(LANE_FILL_PARENT)/final.def $(SCU_LEFS) flow/fill.py
 LANE_FILL = -rd in_file=$(LANE)/final.gds -rd top_name=scu_lane -rd def_file=$(LANE)/final.def -rd "lefs=$(LANE_LEFS)" \
-  -rd parent_def=$(SCU)/final.def -rd "parent_lefs=$(SCU_LEFS)" -rd parent_layers=TopMetal2
+  -rd parent_def=$(LANE_FILL_PARENT)/final.def -rd "parent_lefs=$(SCU_LEFS)" -rd parent_layers=TopMetal2
 $(LANE)/views/scu_lane.gds: $(LANE)/fill.stamp
 	@mkdir -p $(@D)
 	@$(RUN) fill $(LANE)/logs/fill.log klayout -b -r flow/fill.py $(LANE_FILL) -rd nets=$(LANE_FILL_NETS) -rd out_file=$@

@@ -25,8 +25,9 @@ signoff: lane-final lane-views scu-final scu-views
 	echo "signoff: the fail mask ECO"; $(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "signoff: the spare cells"; $(MAKE) --no-print-directory spares-signoff || status=1; \
 	echo "signoff: the metal-only fix"; $(MAKE) --no-print-directory metal-signoff || status=1; \
+	echo "signoff: the bridge answer fix"; $(MAKE) --no-print-directory answer-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; exit 1; fi; \
-	echo "signoff: PASS, both levels and every own check, before and after the ECO, with the spares and after the metal-only fix"
+	echo "signoff: PASS, both levels and every own check, before and after the ECO, with the spares, after the metal-only fix and after the bridge answer fix"
 
 # Own checks on the signed-off layouts, netlists and parasitics
 own-checks: flat-timing branch-windows clock-slew hold-buffers scan-shift shift-ir floorplan-final four-state-final

@@ -26,6 +26,8 @@ parser.add_argument("--work", required=True, help="folder for the proofs")
 parser.add_argument("--spares", help="spare inventory: the patch then takes spare cells only")
 parser.add_argument("--locations", help="centre of every placed instance: NAME X Y")
 parser.add_argument("--examples", help="counterexamples of earlier attempts, added to the simulation")
+parser.add_argument("--alias", action="append", default=[],
+                    help="SPARE=REGISTER for a spare flop that an earlier fix made a register")
 args = parser.parse_args()
 
 ALL = (1 << args.vectors) - 1
@@ -181,7 +183,7 @@ class Netlist:
                 stack.pop()
                 continue
             if current not in self.driver:
-                self.values[current] = leaf(("port", current))
+                self.values[current] = ALL if current == "constant_1" else 0 if current == "constant_0" else leaf(("port", current))
                 stack.pop()
                 continue
             name, pin = self.driver[current]
@@ -266,6 +268,9 @@ def prove(old, new, pairs, label):
             emitted.add((tag, current))
             driver = netlist.driver.get(current)
             cell = netlist.instances[driver[0]][0] if driver else None
+            if driver is None and current in ("constant_0", "constant_1"):
+                lines.append(f"  assign {tag}_{ids(tag, current)} = 1'b{current[-1]};")
+                continue
             if driver is None or netlist.sequential(cell):
                 key = ("port", current) if driver is None else ("reg", driver[0], driver[1])
                 leaves.setdefault(key, f"leaf_{len(leaves)}")
@@ -330,8 +335,23 @@ print(f"eco-netlist: {len(functions)} combinational cells in the library")
 start = Netlist(args.start, masters, functions)
 synth = Netlist(args.synth, masters, functions)
 
-# Set the spares and their tie cells aside, since they take part in no function
+# Name the spare flops that an earlier fix made registers as the registers they hold
+ALIASES = dict(pair.split("=") for pair in args.alias)
+for spare, register in sorted(ALIASES.items()):
+    if spare not in start.instances or register in start.instances:
+        sys.exit(f"eco-netlist: FAIL, cannot name {spare} {register} in the start netlist")
+    start.instances[register] = start.instances.pop(spare)
+    for net, (name, pin) in list(start.driver.items()):
+        if name == spare:
+            start.driver[net] = (register, pin)
+    for net, loads in start.loads.items():
+        start.loads[net] = [(register if name == spare else name, pin) for name, pin in loads]
+ALIAS_REVERSE = {register: spare for spare, register in ALIASES.items()}
+
+# Set the spares and their tie cells aside, since they take part in no function. A spare that an earlier fix
+# used drives a net in the inventory and stays in the netlist as a cell of the design.
 SPARES = {}
+TIE_NETS = {}
 if args.spares:
     with open(args.spares) as stream:
         rows = [line.strip().split(",") for line in stream if line.strip() and not line.startswith("#")]
@@ -341,11 +361,15 @@ if args.spares:
         if len(row) not in (6, 7):
             sys.exit(f"eco-netlist: FAIL, unparsed inventory row {','.join(row)}")
         name, master, group, kind, x, y = row[:6]
-        if name not in start.instances or start.instances[name][0] != master:
+        present = ALIASES.get(name, name)
+        if present not in start.instances or start.instances[present][0] != master:
             sys.exit(f"eco-netlist: FAIL, spare {name} of the inventory is not a {master} in the start netlist")
         if len(row) == 7 and row[6]:
-            sys.exit(f"eco-netlist: FAIL, spare {name} is already used")
+            continue
         SPARES[name] = (master, kind, float(x), float(y), start.instances.pop(name)[1])
+        if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+            for net in SPARES[name][4].values():
+                TIE_NETS[net] = (name, 1 if master == "sg13g2_tiehi" else 0)
     start.driver = {net: driver for net, driver in start.driver.items() if driver[0] not in SPARES}
     start.loads = {net: [load for load in loads if load[0] not in SPARES] for net, loads in start.loads.items()}
     print(f"eco-netlist: {len(SPARES)} spare and tie cells set aside")
@@ -411,7 +435,11 @@ for value, nets in available.items():
 operations = []
 created = {}
 made = {}
-count = 0
+# Number the new cells and nets after those of an earlier fix with the same prefix
+numbers = [int(match.group(1)) for name in itertools.chain(start.instances, start.driver, start.loads)
+           for match in [re.match(rf"{re.escape(args.prefix)}_(\d+)", name)] if match]
+FIRST = max(numbers) + 1 if numbers else 0
+count = FIRST
 inverter = "sg13g2_inv_1"
 
 
@@ -763,6 +791,16 @@ for name in new_registers:
 CHANGED_REGISTERS.update(label.rsplit("/", 1)[0] for label, _, _ in changed)
 for label, old_net, new_net in changed:
     name, pin = label.rsplit("/", 1)
+
+    # Tie a pin that the patch holds constant to a spare tie cell of that level, the nearest with room
+    if args.spares and synth.value(new_net) in (0, ALL):
+        level = 1 if synth.value(new_net) else 0
+        ties = sorted(net for net, (_, tie_level) in TIE_NETS.items() if tie_level == level)
+        if not ties:
+            sys.exit(f"eco-netlist: FAIL, {label} is tied {level} and no spare tie cell gives {level}")
+        operations.append(("reconnect", name, pin, ties))
+        print(f"eco-netlist: {label} is tied {level}, to one of {len(ties)} spare tie nets")
+        continue
     substitution = pin_substitution(label, old_net, new_net) if args.spares else None
     if substitution:
         operations.append(("reconnect", substitution[0], substitution[1], [substitution[2]]))
@@ -853,7 +891,7 @@ def map_to_spares():
         choice_of = {name: choice for choice, name in signals.items()}
         gate_output = {}
         for index, (kind, pins) in enumerate(gates):
-            gate_output[pins["Y"]] = f"{args.prefix}_{index}"
+            gate_output[pins["Y"]] = f"{args.prefix}_{FIRST + index}"
 
         def resolve(bit):
             if bit in gate_output:
@@ -1049,6 +1087,8 @@ patched.ports = start.ports
 patched.masters = masters
 patched.functions = functions
 patched.instances = {name: (cell, dict(pins)) for name, (cell, pins) in start.instances.items()}
+for net, (name, level) in TIE_NETS.items():
+    patched.instances[name] = (SPARES[name][0], dict(SPARES[name][4]))
 for operation in operations:
     name = SPARE_ALIAS.get(operation[1], operation[1])
     if operation[0] in ("cell", "register", "spare"):
@@ -1087,6 +1127,8 @@ with open(args.out, "w") as stream:
     stream.write("# Generated by flow/eco_netlist.py from the patched synthesis; do not edit\n")
     creations = [operation for operation in operations if operation[0] in ("spare", "net")] if args.spares else []
     for operation in creations + [operation for operation in operations if operation not in creations]:
+        if operation[1] in ALIAS_REVERSE:
+            operation = (operation[0], ALIAS_REVERSE[operation[1]]) + tuple(operation[2:])
         kind = operation[0]
         if kind in ("cell", "register", "spare"):
             stream.write(f"eco_{kind} {{{operation[1]}}} {operation[2]}\n")

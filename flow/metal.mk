@@ -29,13 +29,14 @@ metal-synth: metal-source
 metal-mutant-proofs: metal-source
 	cd $(METAL_SRC) && verif/mutants/run_proofs.sh $(CURDIR)/$(METAL)/mutant-proofs
 
-ifeq ($(LANE),$(METAL)/lane)
 METAL_STAGE := flow/metal.tcl flow/metal_route.tcl flow/metal_import.tcl flow/eco_netlist.py flow/eco_masters.tcl \
   flow/scan_chains.tcl
 METAL_LAYERS := Metal1-Metal5
+# TopVia1 to TopMetal2, which a fix never changes
+METAL_HELD_LAYERS := 125 126 133 134
 
-# The fix's stage of each level, on the spare database of release 1.2
-# Usage: $(call metal_stage,ENVIRONMENT,LEVEL_DIR,SPARE_DIR)
+# The fix's stage of a level, on a released layout that holds spares
+# Usage: $(call metal_stage,ENVIRONMENT,LEVEL_DIR,RELEASE_DIR)
 # A round whose routing leaves a marker routes the held nets beside it again in the next. A pass that
 # leaves an antenna violation is run again with the net's load buffered first.
 define metal_stage
@@ -55,6 +56,7 @@ define metal_stage
 	done
 endef
 
+ifeq ($(LANE),$(METAL)/lane)
 $(LANE)/metal.stamp: $(LANE)/synth.v FORCE
 	@$(STAMP) $@ "$(BACKEND_THREADS)" $< $(SPARES)/lane/final.odb $(SPARES)/lane/views/spares.csv \
 	  $(SPARES)/lane/views/chains.txt $(SPARES)/lane/views/scu_lane_slow.spef $(SPARES)/lane/views/scu_lane_fast.spef \
@@ -63,6 +65,7 @@ $(LANE)/metal.odb: $(LANE)/metal.stamp
 	$(call metal_stage,$(LANE_BACKEND_ENV),$(LANE),$(SPARES)/lane)
 
 # The top takes the fixed lane's views; its grid and feed points are the release's
+ifeq ($(SCU),$(METAL)/scu)
 $(SCU)/metal.stamp: $(SCU)/synth.v $(LANE_VIEWS) FORCE
 	@$(STAMP) $@ "$(BACKEND_THREADS)" $< $(SPARES)/scu/final.odb $(SPARES)/scu/views/spares.csv \
 	  $(SPARES)/scu/views/chains.txt $(SPARES)/scu/views/keatite_scu_slow.spef $(SPARES)/scu/views/keatite_scu_fast.spef \
@@ -83,7 +86,6 @@ metal-spare-check:
 	exit $$status
 
 # Compare the filled streams with release 1.2's on every layer, and list the layers that changed
-METAL_HELD_LAYERS := 125 126 133 134
 metal-layers:
 	@status=0; \
 	$(RUN) layers $(CHECKS)/layers_lane.log klayout -b -r scripts/layer_xor.py -rd first=$(SPARES)/lane/views/scu_lane.gds \
@@ -103,6 +105,7 @@ fix-pictures:
 	@$(RUN) picture $(CHECKS)/fix_picture_scu.log klayout -zz -r scripts/fix_picture.py \
 	  -rd first=$(SPARES)/scu/views/keatite_scu.gds -rd second=$(SCU)/views/keatite_scu.gds \
 	  -rd inventory=$(SCU)/views/spares.csv -rd png_file=$(CHECKS)/top-fix.png -rd size=3000
+endif
 
 else ifeq ($(LANE),$(RELEASE_LANE))
 

@@ -55,12 +55,22 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
+# Name the spare flops that the release's own fix made registers
+set aliases {}
+if {[file exists $release/reports/eco_netlist.txt]} {
+  set stream [open $release/reports/eco_netlist.txt]
+  foreach {match spare register} [regexp -all -inline -line {^  (\S+) stands for (\S+)$} [read $stream]] {
+    lappend aliases --alias $spare=$register
+  }
+  close $stream
+}
+
 # Find the patch on the spares and prove it against the patched synthesis
 set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 exec python3 $::env(FLOW_DIR)/eco_netlist.py --start $out/eco/start.v --synth $out/synth.v \
   --masters $out/eco/masters.txt --liberty $liberty --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 \
   --inserted-port scan_out* --inserted-pin u_lane*/scan_in* --spares $release/views/spares.csv --prefix fix \
-  --locations $out/eco/locations.txt --work $out/eco/proofs \
+  --locations $out/eco/locations.txt --work $out/eco/proofs {*}$aliases \
   --out $out/eco/edits.tcl --report $out/reports/eco_netlist.txt >@ stdout 2>@ stderr
 
 # Read the inventory
@@ -99,6 +109,9 @@ proc eco_spare {name master} {
   set inst [find_inst $name]
   if {![dict exists $inventory $name] || [[$inst getMaster] getName] ne $master} {
     error "metal: $name is not a spare $master of the inventory"
+  }
+  if {[lindex [dict get $inventory $name] 6] ne ""} {
+    error "metal: $name was used by an earlier fix"
   }
   $inst setDoNotTouch 0
   dict set used $name {}
@@ -177,7 +190,17 @@ foreach choice $choices {
       set best_distance $distance
     }
   }
+
+  # A spare tie net is kept from repair, so let it take the pin, and count its tie cell as used
+  if {[$best isDoNotTouch]} {
+    $best setDoNotTouch 0
+  }
   $iterm connect $best
+  set driver [$best getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+      && [dict exists $inventory [[$driver getInst] getName]]} {
+    dict set used [[$driver getInst] getName] {}
+  }
 }
 
 puts "metal: [llength $clocked] used flip-flops to clock"
@@ -383,7 +406,7 @@ proc nearest_spare {kind inst} {
   set best ""
   set best_distance 1e18
   dict for {name fields} $inventory {
-    if {[lindex $fields 3] ne $kind || [dict exists $used $name]} {
+    if {[lindex $fields 3] ne $kind || [dict exists $used $name] || [lindex $fields 6] ne ""} {
       continue
     }
     set distance [point_distance [centre_of $name] [centre_of [$inst getName]]]
@@ -617,11 +640,14 @@ foreach line $lines {
   if {[string match "#*" $line]} {
     continue
   }
-  set name [lindex [split $line ,] 0]
+  set fields [split $line ,]
+  set name [lindex $fields 0]
   if {$name eq "instance"} {
-    puts $stream "$line,drives"
+    puts $stream [join [lrange $fields 0 5] ,],drives
+  } elseif {[dict exists $drives $name]} {
+    puts $stream [join [lrange $fields 0 5] ,],[dict get $drives $name]
   } else {
-    puts $stream "$line,[expr {[dict exists $drives $name] ? [dict get $drives $name] : {}}]"
+    puts $stream [join [lrange $fields 0 5] ,],[lindex $fields 6]
   }
 }
 close $stream
