@@ -185,6 +185,13 @@ foreach choice $choices {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $eco_max_fanout} {
       set distance [expr {$distance + 1e12}]
     }
+
+    # A tie cell takes at most 7 loads, as the spare plan ties them
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+        && [llength [$net getITerms]] - 1 >= 7} {
+      set distance [expr {$distance + 1e12}]
+    }
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
