@@ -6,9 +6,9 @@ CI_OUT := build/ci
 .PHONY: ci ci-function ci-early ci-selftest
 
 # Run what every landing must pass, one step at a time, and count the steps that passed
-CI_STEPS ?= ci-function ci-eco-function ci-metal-function ci-flow ci-early ci-floorplan ci-selftest four-state \
+CI_STEPS ?= ci-function ci-eco-function ci-metal-function ci-answer-function ci-flow ci-early ci-floorplan ci-selftest four-state \
   four-state-selftest mutant-proofs mutant-proofs-selftest eco-mutant-proofs eco-mutant-proofs-selftest metal-mutant-proofs \
-  eco-netlist-selftest antenna-strict-selftest ci-count-selftest
+  answer-mutant-proofs eco-netlist-selftest antenna-strict-selftest ci-count-selftest
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -51,6 +51,12 @@ ci-metal-function: metal-source
 	$(SIGNOFF) run signoff/lane_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane-metal-function
 	@echo "CI: lock, design, bench, coverage and mutants at the top level, release 1.2.1"
 	$(SIGNOFF) run signoff/scu_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/scu-metal-function
+
+# The same on the top of release 1.2.2, the bridge answer fix
+.PHONY: ci-answer-function
+ci-answer-function: answer-source
+	@echo "CI: lock, design, bench, coverage and mutants at the top level, release 1.2.2"
+	$(SIGNOFF) run signoff/scu_answer.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/scu-answer-function
 
 # Hold the constraints of both levels to the limits before routing
 ci-early: ci-flow
