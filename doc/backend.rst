@@ -804,6 +804,41 @@ spare taken leaves a hole of the group pitch. The layer comparison against
 release 1.2 lists every layer that changed, fill included, and fails if a
 held layer changed. Its list is the mask count of the fix.
 
+Bridge answer fix
+-----------------
+
+Release 1.2.2 changes the top of release 1.2.1 by wiring alone, and takes
+release 1.2.1's lane as it is. ``answer_data`` in the APB bridge has no
+reset, and its clock gate opens only when the core answers. The change is
+specified in the interface guide (Where requests meet), and its RTL is a
+patch in ``eco/answer/`` applied after release 1.2.1's.
+
+The metal stage of release 1.2.1 runs again, on the top of release 1.2.1
+(``build/metal/scu``) in ``build/answer/scu``. The spares that release 1.2.1
+used are cells of the design there, and ``spare_g16_flop_0`` is named as
+the register it holds, so the ECO netlist step proves the patch against a
+synthesis in which that register has its RTL name. A spare is free when its
+``drives`` column is empty.
+
+======================================  ==================================================
+Changed input                           Change
+======================================  ==================================================
+``RESET_B`` of ``answer_data[31:0]``    tied high to the nearest spare ``tiehi`` with
+                                        room, at most 7 loads a tie cell
+``GATE`` of ``u_gate_answer``           pin B of its last gate through a spare INV, so
+                                        the enable loses its reset term
+======================================  ==================================================
+
+The 32 ties take the ``tiehi`` cells of groups 15 to 20, each of which also
+keeps its own spare flip-flop's reset high. A tie cell that ties a pin of the
+design is listed as used in the inventory, with its tie net as the net it
+drives. The copies of the core reset that lose the ``answer_data`` flops are
+rerouted whole with the tie nets and the enable's nets.
+
+``signoff/scu_answer.toml`` starts its ``[frozen]`` table from the top of
+release 1.2.1, with the same items kept as there and no exception, and reads
+release 1.2.1's lane views, stream and sign-off report.
+
 Settings by stage
 -----------------
 

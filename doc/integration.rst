@@ -11,6 +11,64 @@ macro, feed its supply grid from above and connect its ports as described
 here. What the ports and registers do is in the interface description
 (*Keatite-SCU interface*).
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 changes the top of release 1.2.1 by wiring alone (run 035). A
+read that ``rst_n`` cuts after the core has answered now returns that answer
+instead of 0 without an error. The outline, the pins and their order, the
+power grid, every cell and its place, and the layers from TopVia1 up are
+those of release 1.2.1, and the lane is release 1.2.1's, so the block drops
+into the same floorplan.
+
+=================================  ==================================================
+Item                               Release 1.2.2
+=================================  ==================================================
+A read that ``rst_n`` cuts         ends with PSLVERR and 0, or without error and the
+                                   core's answer (*Keatite-SCU interface*, Where
+                                   requests meet)
+``ID``                             as in release 1.2.1 (revision 1), so software
+                                   cannot tell the two releases apart by ``ID``
+Views of the lane                  ``build/metal/lane/views/``, release 1.2.1's
+Views of the top                   ``build/answer/scu/views/``
+Unit chain definitions, IR, index  ``build/answer/views/``
+Spare inventory                    the top's ``spares.csv`` lists 17 used cells:
+                                   release 1.2.1's 10, the INV of the answer gate's
+                                   enable and the 6 tie cells that hold the
+                                   ``answer_data`` resets high
+Chains                             as in release 1.2.1
+=================================  ==================================================
+
+The rule that both resets stay high through test mode (*Keatite-SCU
+specification*, Resets) holds for every release, since the design is the
+same there.
+
+The timing of the top of release 1.2.2, from its hand-off timing summary
+(run 035), in ns. The lane's figures are those of release 1.2.1.
+
+=======  ======  =========  ========
+Mode     Corner  Top setup  Top hold
+=======  ======  =========  ========
+func     slow    +0.094     +0.292
+func     typ     +0.637     +0.157
+func     fast    +0.959     +0.085
+shift    slow    +0.094     +0.270
+shift    typ     +0.631     +0.134
+shift    fast    +0.954     +0.055
+capture  slow    +0.094     +0.270
+capture  typ     +0.631     +0.134
+capture  fast    +0.954     +0.055
+=======  ======  =========  ========
+
+The filled stream of the top, equal to the file that its sign-off read, and
+the lane's, which is release 1.2.1's (run 035)::
+
+    b30bdb4db7772c02a43ecb3537232dc6e6cc9d6cd0f74817cdedc7f7264aca2d  build/metal/lane/views/scu_lane.gds
+    2f10c805550e257ae4ac8273da3544cdf36d335ef7267f1ce402c4b31bcd51f0  build/answer/scu/views/keatite_scu.gds
+
+Metal1 to Metal5 and Via1 to Via4 of the top differ from release 1.2.1, fill
+included; the base layers and TopVia1 up are those of release 1.2.1.
+
 Release 1.2.1
 -------------
 

@@ -1282,6 +1282,69 @@ final netlists in sign-off's gate-level check (runs 032 and 033), and the
 check of the first access after ``presetn`` passed there after the tag
 (run 034).
 
+Release 1.2.2: a read cut by the core reset
+-------------------------------------------
+
+Release 1.2.2 keeps the bridge's answer through ``rst_n``, so a read whose
+answer reaches the APB side no later than the reset ends without error and
+returns that answer (*Keatite-SCU interface*, Where requests meet). Its bench
+changes are in ``eco/answer/bench.patch``.
+
+``reset_core`` sweeps ``rst_n`` across a read of ``NOMINAL_PHASE`` and of
+lane 1's ``DESKEW_THRESHOLD``. It first times an undisturbed read, then
+lowers ``rst_n`` every 2 ns from the setup edge to the end of the access,
+with every read started in the same phase of ``clk``. Each register holds a
+value that is neither 0 nor its reset value (0x0B and 0x6D, both reset to
+0x10), so every read must end with PSLVERR and 0, or without error and the
+written value. After each reset the sweep waits for the core, reads the
+reset value and writes the value again. The data pins are quiet during the
+sweep, because a threshold write could otherwise meet a tracking step at an
+edge that the model does not know.
+
+The checked transfer also judges every other read that spans a core reset
+and ends without error: it must return a value that the model held before
+the reset, or, when the access was held until the core ran again, the value
+after it. Before, such a read returned before its data was compared. A
+write that spans a core reset is still only noted, since the interface
+leaves open whether it took effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Design
+     - ``reset_core``
+   * - Release 1.2.1 RTL with the new bench
+     - fails, stopped after 20 errors. The first is ``APB read 8004 spanned
+       a core reset and returned 00000000 without error, the model holds
+       00000010 before the reset`` in the loop of lane accesses, and the
+       next 19 are sweep points of ``NOMINAL_PHASE`` from 50 ns on
+   * - Release 1.2.2 RTL
+     - passes. ``NOMINAL_PHASE``: 56 points, 25 with PSLVERR, 31 answered
+       (50 to 110 ns). ``DESKEW_THRESHOLD``: 66 points, 35 with PSLVERR, 31
+       answered (70 to 130 ns)
+
+The run takes about 3 s instead of 0.5 s, well inside sign-off's limit.
+Sign-off's gate-level check runs it on the synthesized and final netlists of
+the fixed top (run 035).
+
+The bridge proofs ``scu12``, ``bridge_request_address`` and
+``bridge_hold_gate`` compare two copies of the bridge, and the unreset
+answer could start apart in them. Each now assumes both copies start with
+the same answer, as it already did for the held request, which has no reset
+either. ``scu12``'s mutant follows the new enable. All 17 proofs pass on the
+sources of release 1.2.2, and ``scu12`` does not pass with an enable that
+leaves out ``response_valid``.
+
+Still open:
+
+* Reads are swept from one of the three phases of ``clk`` against ``pclk``.
+* A read that a reset clears to 0 while the register held 0 is not caught
+  by the general judgement. The sweep writes values other than 0 to avoid
+  that.
+* During the sweep the data pins are quiet, so tracking does not run beside
+  the resets.
+
 Surviving mutants
 -----------------
 

@@ -74,6 +74,21 @@ scu,setup_slack_ns,0.090788
 scu,synth_cells,4724
 scu,timed_endpoints,10977
 scu,wire_length_um,722931
+scu_answer,bench_capture_gbps,17.067
+scu_answer,bench_phase_latency_cycles,7
+scu_answer,cell_area_um2,140912
+scu_answer,core_area_um2,2.89569e+06
+scu_answer,die_area_um2,2.93476e+06
+scu_answer,excepted_endpoints,3582
+scu_answer,exceptions,12
+scu_answer,hold_slack_ns,0.054874
+scu_answer,max_delays_ns,7.5
+scu_answer,period_ns,7.5
+scu_answer,power_mw,157.752
+scu_answer,setup_slack_ns,0.094488
+scu_answer,synth_cells,4664
+scu_answer,timed_endpoints,10890
+scu_answer,wire_length_um,731242
 scu_eco,bench_capture_gbps,17.067
 scu_eco,bench_phase_latency_cycles,7
 scu_eco,cell_area_um2,134921

@@ -80,3 +80,25 @@ driven by `flow/metal.mk`) starts from the spare databases in
 spare kinds and proves the patched netlist equal to the new synthesis before
 any edit. The plan and its decisions are in the back-end guide (Metal-only
 ECO), and `make signoff` ends with `make metal-signoff`.
+
+# Bridge answer fix of release 1.2.2
+
+Release 1.2.2 changes the top of release 1.2.1 by wiring alone. The APB
+bridge keeps the core's answer through `rst_n`: `answer_data` has no reset,
+and its clock gate opens only when the core answers, so a read that the APB
+side takes after the reset still carries that answer (*Keatite-SCU
+interface*, Where requests meet). The lane is release 1.2.1's, unchanged.
+
+The patches in `eco/answer/` hold every source change. `make answer-source`
+copies the released sources to `build/answer/src` and applies the patches of
+releases 1.1 and 1.2.1 and then these, in name order.
+
+| Patch | Changes |
+|---|---|
+| `answer/rtl.patch` | the answer register and its clock gate in `apb_bridge` |
+| `answer/bench.patch` | a sweep of `rst_n` across a read of `NOMINAL_PHASE` and of a lane's `DESKEW_THRESHOLD` in the `reset_core` run, and a judgement of every read that spans a core reset |
+| `answer/verif.patch` | the bridge proofs, which take the unreset answer as equal in both copies at the start, and the mutant of `scu12` on the new enable |
+
+The metal stage of release 1.2.1 runs again in `build/answer/scu`, on the top
+of release 1.2.1 (`build/metal/scu`), and `make signoff` ends with
+`make answer-signoff`.
