@@ -493,3 +493,14 @@ area in um2.
      - 0
      - \-
      - 034-after-release-checks
+   * - 035
+     - top
+     - 2e8071e
+     - release 1.2.2: metal-only bridge answer fix on the top of release 1.2.1 (7 spares, 18 nets), scu_answer SIGNOFF PASS whole and at --release, every own check passes; the reset sweep fails on release 1.2.1
+     - +0.094
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 140,912
+     - 035-answer-fix

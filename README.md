@@ -23,14 +23,17 @@ hook the block up.
 
 ## Targets and results
 
-The latest release is 1.2.1 (runs 032 and 033), a metal-only fix on the
-spare layouts of release 1.2. Both of its levels pass their whole sign-off
-and `--release`, as do releases 1.0.1, 1.1 and 1.2 under it, from two clean
-clones with identical layouts. On its layouts the lane meets setup by
-+0.016 ns and hold by +0.051 ns, and the top meets setup by +0.095 ns, hold
-by +0.086 ns in func and +0.055 ns in the test modes (run 032). Each
-release's section below gives its own figures. The table here gives the base
-layouts of release 1.0.1.
+The latest layouts are those of release 1.2.2 (run 035), a metal-only fix
+on the top of release 1.2.1 that keeps the APB bridge's answer through the
+core reset. Its lane is release 1.2.1's. The fixed top passes its whole
+sign-off and `--release` (`scu_answer`, SIGNOFF PASS) and every own check,
+from the stage of commit 2e8071e in the working build. It meets setup by +0.094 ns and
+hold by +0.085 ns in func and +0.055 ns in the test modes, and the lane meets
+setup by +0.016 ns and hold by +0.051 ns. Release 1.2.1 (runs 032 and 033)
+and releases 1.0.1, 1.1 and 1.2 under it pass their whole sign-off and
+`--release` from two clean clones with identical layouts. Each release's
+section below gives its own figures. The table here gives the base layouts
+of release 1.0.1.
 
 Both levels pass their whole sign-off on the layouts of release 1.0.1: the lane
 of run 023 and the top of run 026, each `SIGNOFF PASS`, and every own check
@@ -123,11 +126,27 @@ both fix configurations pass whole and at a release (`lane_metal` and
 the base layers and TopVia1 up unchanged, every own check passing, and the
 plan's review entered as MO-1 to MO-13 (see Release 1.2.1 below).
 
+Release 1.2.2 (the bridge answer fix on the top of release 1.2.1, run 035):
+the fixed top passes whole and at a release (`scu_answer`, SIGNOFF PASS),
+with no cell added, removed, resized or moved, the base layers and TopVia1
+up unchanged and every own check passing. A read that `rst_n` cuts ends with
+PSLVERR and 0, or without error and the core's answer, at every point of the
+bench's sweep (see Release 1.2.2 below).
+
+The test-mode reset waivers rest on a rule, not on a design change: the
+specification (Resets) requires both resets high from the rise of
+`test_mode` until it has fallen, and every configuration's waiver gives that
+as its reason. The scan clock controller's reset is the `rst_n` pin in test
+mode and opens every branch gate, so a release in test mode would not be
+timed against the branch pulses. A design change would have kept the gates
+closed in that reset and timed the release, in every mode's constraints.
+
 Open: nothing in `signoff/pending`. The open items of each release are
 listed in its section.
 
-Margins that remain thin in the latest release, 1.2.1 (run 032, whose
-layouts run 033 rebuilt byte for byte), each at its cause:
+Margins that remain thin in the latest layouts, each at its cause (release
+1.2.1's lane of run 032, whose layouts run 033 rebuilt byte for byte, and
+release 1.2.2's top of run 035):
 
 - Lane setup, +0.016 ns (as in releases 1.1 and 1.2; +0.0126 ns in release
   1.0.1's run 023): the capture SRAM's read into `trace_read_data[25]`. The
@@ -135,12 +154,13 @@ layouts run 033 rebuilt byte for byte), each at its cause:
   already joins the tree three levels above its registers. The lane keeps
   the placement and routing of run 015 under its ECO, spares and fix. The
   fix's wiring took `trace_read_data[23]` from +0.077 to +0.073 ns.
-- Top setup, +0.095 ns (release 1.2: +0.087 ns): the loop trace SRAM's read
-  into `answer_data`. The SRAM's clock hangs two levels above the nearest
-  register leaf, and clocking it earlier widens the top branch past its
-  0.8 ns window (0.837 ns in run 018). The fix took a load off the old read
-  net of `answer_data[3]`.
-- Top hold in the test modes, +0.055 ns at fast (release 1.2: +0.053 ns):
+- Top setup, +0.094 ns (release 1.2.1: +0.095 ns, release 1.2: +0.087 ns):
+  the loop trace SRAM's read into `answer_data`. The SRAM's clock hangs two
+  levels above the nearest register leaf, and clocking it earlier widens the
+  top branch past its 0.8 ns window (0.837 ns in run 018). Release 1.2.1's
+  fix took a load off the old read net of `answer_data[3]`.
+- Top hold in the test modes, +0.055 ns at fast (as in release 1.2.1;
+  release 1.2: +0.053 ns):
   `prdata[5]_reg` into `scan_lockup_7` in shift. The test-mode repair
   works to 0.1 ns, and at 0.2 ns it took 7.37% of the top's area in hold
   cells (run 025).
@@ -200,6 +220,13 @@ Known weaknesses, listed and left as they are:
   the fill from Via3 up unchanged.
 - The RTL was changed after the freeze once, in the loop filter and the phase
   fanout, for the -5.011 ns setup path of run 012 (commit d9304ab, run 014).
+- The bench run `scan` asserts `rst_n` in test mode, which the
+  specification forbids (Resets). It stays, because it is the run that sees
+  the reset bypass muxes take the pin, and it catches the mux select stuck
+  at 0.
+- `ID` reads the same in releases 1.2.1 and 1.2.2 (revision 1), so software
+  cannot tell whether a read cut by the core reset can return 0 without an
+  error.
 
 ## Building and testing
 
@@ -208,11 +235,12 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs, at both levels and for the release, the ECO's patched design and
-release 1.2.1's design, `signoff run --only lock,design,bench,coverage,mutants`,
+release 1.2.1's design, and at the top for release 1.2.2's design,
+`signoff run --only lock,design,bench,coverage,mutants`,
 the lane flow through placement with its constraints held in every mode, the
 early constraint check of both levels (`signoff run --early`), the floorplan
 check, the four-state reset check, and each own check on its bad input. It
-also runs the mutant proofs of the three designs and their failing cases, finds the
+also runs the mutant proofs of the four designs and their failing cases, finds the
 lane's ECO patch against the released synthesis and shows its proof failing on
 too few simulation vectors (`make eco-netlist-selftest`), shows the antenna
 check failing on a gate with a long wire (`make antenna-strict-selftest`),
@@ -240,7 +268,9 @@ the ECO layouts and signs off `signoff/lane_spares.toml` and
 the layer comparison on the spare layouts (`make spares-signoff`). Last it
 makes the metal-only fix of release 1.2.1 on the spare layouts and signs off
 `signoff/lane_metal.toml` and `signoff/scu_metal.toml` whole, with every own
-check (`make metal-signoff`). It needs no variable set by hand. Up to the
+check (`make metal-signoff`), and then the bridge answer fix of release 1.2.2
+on that top, with `signoff/scu_answer.toml` whole and every own check
+(`make answer-signoff`). It needs no variable set by hand. Up to the
 spares, at 6 threads, it took 2 h 25 min in a clean clone (8,718 s and
 8,725 s, two such runs side by side, run 031), and with the fix 2 h 45 min
 (9,922 s and 9,945 s, run 033), of which release 1.0.1 alone took 58
@@ -264,6 +294,49 @@ report, a review or a failing test, written in its commit message. One such
 change followed: the loop filter registers its scaled terms in stage 3 and each
 launch copy steps its own integer phase (commits d9304ab and ff1dedd), for the
 -5.011 ns setup path of run 012, with the latency kept at 7 cycles.
+
+## Release 1.2.2
+
+Release 1.2.2 changes the top of release 1.2.1 by wiring alone. The APB
+bridge's `answer_data` has no reset, and its clock gate opens only when the
+core answers, so a read that `rst_n` cuts ends with PSLVERR and 0, or without
+error and the core's answer, never OKAY with a cleared answer. The interface
+guide gives the rule (Where requests meet). The RTL, bench and proof changes
+are patches in `eco/answer/`, applied after release 1.2.1's, and `make`
+still rebuilds releases 1.0.1 to 1.2.1 as they were (`eco/README.md`). The
+lane is release 1.2.1's, unchanged. The metal stage of release 1.2.1 runs
+again on the top of release 1.2.1 (`flow/answer.mk`), and `doc/backend.rst`
+(Bridge answer fix) describes the patch. Every stage of the earlier releases
+is still part of the build, since each release's layout is made from the one
+before it, so no script or patch of an earlier fix is left outside the build.
+
+| Check on the release 1.2.2 top | Result | Run |
+|---|---|---|
+| Bench sweep of `rst_n` across a read of `NOMINAL_PHASE` and of a lane's `DESKEW_THRESHOLD`, every 2 ns | release 1.2.1's RTL fails `reset_core` (reads OKAY with 0 from 50 ns into the read); release 1.2.2's passes all 122 points, 60 with PSLVERR and 62 with the written value | 035 |
+| Patch on the spares | 33 changed inputs: the 32 `answer_data` resets tied high to the `tiehi` cells of groups 15 to 20 (at most 7 loads each), the answer gate's enable through `spare_g16_inv_0`; 7 spares used, 17 in all at the top | 035 |
+| Sign-off | `scu_answer` SIGNOFF PASS (32 checks with `--record`, 33 at `--release`), on release 1.2.1's lane views and stream | 035 |
+| `frozen` and goals | no cell added, removed, resized or moved; pins, outline, placement, base layers, clock tree and TopVia1 to TopMetal2 as in release 1.2.1; 18 nets rerouted (goal at most 18) | 035 |
+| Top setup and hold | +0.094 ns (release 1.2.1: +0.095), func hold +0.085 ns, test-mode hold +0.055 ns at fast | sign-off, run 035 |
+| Layers changed against release 1.2.1, fill included | 14: Metal1 to Metal5, Via1 to Via4 and the fill of Metal1 to Metal5 | layer comparison, run 035 |
+| Bench, coverage, mutants, gate level | every run passes; 100% of lines and branches; 28 of 30 and 20 of 20, the survivors proved (17 proofs pass); 24 of 24 runs on the netlists | 035 |
+| Own checks | all pass: flat timing (+0.016, +0.051 ns), branch windows (edges 6.717 ns apart), clock slew (worst 0.346 ns), hold buffers (top 2.58%), scan shift, shift-mode drop (0.233%), final floorplan, four-state, fill timing, the spare check (17 used) and the layer comparison | 035 |
+
+The filled stream of the top, equal to the file that its sign-off read
+(run 035), beside release 1.2.1's lane:
+
+    b30bdb4db7772c02a43ecb3537232dc6e6cc9d6cd0f74817cdedc7f7264aca2d  build/metal/lane/views/scu_lane.gds
+    2f10c805550e257ae4ac8273da3544cdf36d335ef7267f1ce402c4b31bcd51f0  build/answer/scu/views/keatite_scu.gds
+
+Open for release 1.2.2:
+
+- No clean clone of the release commit has run `make signoff`, and no tag is
+  set.
+- The clock leaf `clknet_5_19__leaf_clock_top_registers_net` is rerouted
+  whole, since the first routing round left a marker beside it.
+- Via3 to Metal5 are masks of the fix, because the copies of the core reset
+  that lose the `answer_data` flops are rerouted whole.
+- The sweep starts every read in one phase of `clk` against `pclk`, and it
+  runs with the data pins quiet.
 
 ## After release 1.2.1
 
