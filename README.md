@@ -245,9 +245,9 @@ lane's ECO patch against the released synthesis and shows its proof failing on
 too few simulation vectors (`make eco-netlist-selftest`), shows the antenna
 check failing on a gate with a long wire (`make antenna-strict-selftest`),
 and shows its own step count failing on a list with a failing step. It prints `ci: N passed, M failed,
-of K steps` and fails unless every listed step passed. It took about 15
-minutes in a clean clone of ff62e72 on 15 cores, beside two sign-off runs
-(17 of 17 steps passed).
+of K steps` and fails unless every listed step passed. It took about 27
+minutes in a clean clone of 5e4cba7 on 15 cores, beside a clean-clone build
+and the own checks of release 1.2.2 (19 of 19 steps passed).
 
 `make signoff` builds both levels from a clean checkout to GDS (synthesis,
 floorplan, grid, placement, scan stitching, clock tree, routing, ECO, GDS,
