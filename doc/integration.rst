@@ -67,7 +67,8 @@ the lane's, which is release 1.2.1's (run 035)::
     2f10c805550e257ae4ac8273da3544cdf36d335ef7267f1ce402c4b31bcd51f0  build/answer/scu/views/keatite_scu.gds
 
 Metal1 to Metal5 and Via1 to Via4 of the top differ from release 1.2.1, fill
-included; the base layers and TopVia1 up are those of release 1.2.1.
+included; the base layers and TopVia1 up are those of release 1.2.1. A build
+of the release commit in a clean clone gave the same streams (run 036).
 
 Release 1.2.1
 -------------

@@ -504,3 +504,14 @@ area in um2.
      - 0
      - 140,912
      - 035-answer-fix
+   * - 036
+     - top
+     - d04c809
+     - release 1.2.2: clean-clone build of the chain (all nine streams identical to the working build), lane_metal and scu_answer SIGNOFF PASS, --release PASS, every own check passes
+     - +0.094
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 140,912
+     - 036-release-1.2.2

@@ -23,11 +23,11 @@ hook the block up.
 
 ## Targets and results
 
-The latest layouts are those of release 1.2.2 (run 035), a metal-only fix
-on the top of release 1.2.1 that keeps the APB bridge's answer through the
-core reset. Its lane is release 1.2.1's. The fixed top passes its whole
-sign-off and `--release` (`scu_answer`, SIGNOFF PASS) and every own check,
-from the stage of commit 2e8071e in the working build. It meets setup by +0.094 ns and
+The latest release is 1.2.2 (runs 035 and 036), a metal-only fix on the top
+of release 1.2.1 that keeps the APB bridge's answer through the core reset.
+Its lane is release 1.2.1's. The fixed top passes its whole sign-off and
+`--release` (`scu_answer`, SIGNOFF PASS) and every own check, in the working
+build and in a clean clone of commit d04c809, whose layouts are identical. It meets setup by +0.094 ns and
 hold by +0.085 ns in func and +0.055 ns in the test modes, and the lane meets
 setup by +0.016 ns and hold by +0.051 ns. Release 1.2.1 (runs 032 and 033)
 and releases 1.0.1, 1.1 and 1.2 under it pass their whole sign-off and
@@ -126,7 +126,8 @@ both fix configurations pass whole and at a release (`lane_metal` and
 the base layers and TopVia1 up unchanged, every own check passing, and the
 plan's review entered as MO-1 to MO-13 (see Release 1.2.1 below).
 
-Release 1.2.2 (the bridge answer fix on the top of release 1.2.1, run 035):
+Release 1.2.2 (the bridge answer fix on the top of release 1.2.1, runs 035
+and 036):
 the fixed top passes whole and at a release (`scu_answer`, SIGNOFF PASS),
 with no cell added, removed, resized or moved, the base layers and TopVia1
 up unchanged and every own check passing. A read that `rst_n` cuts ends with
@@ -274,7 +275,8 @@ on that top, with `signoff/scu_answer.toml` whole and every own check
 spares, at 6 threads, it took 2 h 25 min in a clean clone (8,718 s and
 8,725 s, two such runs side by side, run 031), and with the fix 2 h 45 min
 (9,922 s and 9,945 s, run 033), of which release 1.0.1 alone took 58
-minutes in run 027. `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
+minutes in run 027. The layouts alone, up to the views of release 1.2.2's
+top, took about 1 h 48 min in a clean clone (run 036). `make views` writes the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC, chain definitions, timing by mode and pin tables) under `build/`, beside
 the filled GDS that the back end wrote for sign-off. `doc/flow.rst` and `doc/backend.rst` describe the stages and their
 settings.
@@ -327,10 +329,22 @@ The filled stream of the top, equal to the file that its sign-off read
     b30bdb4db7772c02a43ecb3537232dc6e6cc9d6cd0f74817cdedc7f7264aca2d  build/metal/lane/views/scu_lane.gds
     2f10c805550e257ae4ac8273da3544cdf36d335ef7267f1ce402c4b31bcd51f0  build/answer/scu/views/keatite_scu.gds
 
+Release 1.2.2 is the commit tagged `release-1.2.2`, the one that completes
+this section. Its layouts come from commit d04c809, and the commits after it
+change documents, run records and `runs/signoff.csv` alone (run 036).
+
+| Check | Result |
+|---|---|
+| A clean clone of d04c809, lock beside it, 6 threads: `make answer-backend`, `signoff run signoff/lane_metal.toml`, `make answer-signoff` | built from an empty `build/` in about 1 h 48 min; `lane_metal` SIGNOFF PASS (31 checks); every own check and the hand-off pass; `scu_answer` passed 32 checks and failed `record`, since that commit lacked the top's row in `runs/signoff.csv` |
+| Streams of that clone | byte-identical to the working build for all nine: releases 1.0.1, 1.1, 1.2 and 1.2.1 at both levels, and the top of release 1.2.2 |
+| `signoff run signoff/scu_answer.toml` in the clone, after a pull of the record row | SIGNOFF PASS, 33 checks |
+| `signoff run signoff/scu_answer.toml --release` in the clone | SIGNOFF PASS, 33 checks |
+
+`make signoff` as a whole, which also signs off the eight configurations of
+the earlier releases, has not run in a clean clone of this release.
+
 Open for release 1.2.2:
 
-- No clean clone of the release commit has run `make signoff`, and no tag is
-  set.
 - The clock leaf `clknet_5_19__leaf_clock_top_registers_net` is rerouted
   whole, since the first routing round left a marker beside it.
 - Via3 to Metal5 are masks of the fix, because the copies of the core reset
